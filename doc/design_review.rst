@@ -1,0 +1,112 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work began. The review
+worked concrete cases through the plan step by step and recomputed its budgets, and it kept
+only faults that it could show with a failing case. Every finding below was fixed in the plan,
+and :doc:`specification` and :doc:`interface` describe the fixed design. The last column names
+the testbench run (by its ``+test`` plusarg), model or flow result that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A miss response naming MSHR m and the fill notice for m arrive in cycle 0. The record
+       was written at the end of cycle 3 and could be selected only after that, so the replay
+       reached the port in cycle 6, over the limit of 5.
+     - serious
+     - Each new request writes its record into its reserved entry as it is sent. A miss sets
+       only the entry's flops, and a fill meets its miss response in R1 (park bypass). The
+       replay is at the port in cycle 4.
+     - ``+test=fill_same_cycle``, the pipeline model of ``make model``
+   * - R2
+     - Group G1 misses on m in the cycle of m's fill notice. G2, sent a cycle later to the
+       same line, races the fill and is answered as a miss naming m. No notice follows, so
+       retirement stops at G2's load and dispatch stops after 64 loads.
+     - serious
+     - The interface forbids a miss response naming m after m's fill notice. The cache
+       answers such a lookup as a hit.
+     - the message model of ``make model``, and the testbench's cache model, which asserts
+       the rule in ``+test=miss_ooo`` and ``+test=random``
+   * - R3
+     - A retire read issued in cycle k lands at the end of k + 1. A two-entry queue whose
+       credit returns in k + 3 reads only two cycles in three, and a drop of
+       ``vrf_wr_ready`` loses the row already read. The replay read into the request queue
+       has the same turn.
+     - serious
+     - Three-entry output and request queues, with credits that count reads in flight.
+     - ``+test=backpressure``, and ``+test=workload`` measuring one group a cycle
+   * - R4
+     - A 32-bit load with base 0x1000 and stride 4 gave element 9 (pass 1, lane 1) the
+       address 0x1004 instead of 0x1024. With ``LANES`` = 6 and e = 8p + l, elements 6, 7,
+       14 and 15 were never generated.
+     - serious
+     - Element e = ``LANES``\*p + l, with a pass base that starts at the base and advances by
+       ``LANES``\*stride each pass.
+     - ``+test=strided`` (two-pass and negative strides), ``+test=gather`` and
+       ``+test=random`` at the chosen ``LANES``, against the reference model
+   * - R5
+     - Each probe FIFO entry was held from the request to the park write, L + 4 to L + 5
+       cycles for a cache latency L, so 8 entries gave 8/9 group a cycle at L = 5.
+     - minor
+     - The extract metadata travel with the data from R1, where the entry is freed, and a
+       full FIFO takes a push in the cycle it pops. 8 entries sustain one group a cycle up to
+       L = 7.
+     - ``+test=long_latency``, with the testbench's cache at L = 7
+   * - R6
+     - Dispatch is disabled and both watermarks lowered, then ``rst_n`` is pulsed alone. The
+       core's copy returns to its defaults, no toggle edge follows, and a load is accepted in
+       the first cycle after reset while APB still reads disabled.
+     - serious
+     - The configuration handshake runs freely. After a core reset ``dsp_ready`` and new
+       requests stay low until the first transfer lands.
+     - ``+test=core_reset`` (non-default values, reset in mid-traffic, a load presented in
+       the first cycle after reset)
+   * - R7
+     - An ``rst_n`` pulse of 0.8 ns between clock edges is never seen by the core's
+       synchronizer, while an L1 that clears on the level drops 8 outstanding requests, and
+       the unit waits forever.
+     - minor
+     - Each reset is held low for at least 3 cycles of its own clock, and the L1 shares that
+       rule.
+     - the rule in :doc:`interface`, kept by every reset in ``+test=core_reset`` and
+       ``+test=apb_reset``
+   * - R8
+     - Writing 0 to ``WMARK.LOADS`` stops dispatch with no error.
+     - minor
+     - A write out of range sets ``apb_pslverr`` and leaves the register unchanged.
+     - ``+test=apb_regs`` (writes of 0, 65 and 129, with read-back)
+   * - R9
+     - The replay pairs at core x 55 to 72 and 110 to 127 overlapped merge pairs 1 and 2 in
+       x with 5 µm between the rows, leaving 1 µm of rows between the halos.
+     - serious
+     - Replay pairs flush with the north core edge, the merge row at core y 33 to 61, and no
+       response pins above the replay pairs.
+     - the floorplan check (``scripts/check_floorplan.tcl`` in CI), and the trial placement's
+       run record in ``runs/``
+   * - R10
+     - The north band held about 4,010 µm² of cells in 6,136 µm² of rows (65%, 71 to 81%
+       after growth) against 42% in the south band, in the band that carries the response
+       fan-out.
+     - serious
+     - The floorplan of R9 and the probe FIFO in the merge-row channels. The specification's
+       estimate is now 41% north, 45% in the merge row and 60% south before growth, with the
+       merge row to move up 6 µm if the south band exceeds 65%.
+     - the density and congestion maps of the trial placement, in its run record in
+       ``runs/``
+   * - R11
+     - The dispatch buffer and slot table need about 2,700 flops, not 1,900, the replay
+       select about 7,000 cells, and the 1,704 macro inputs 24 to 31 ps of hold at FF, about
+       3,400 to 5,100 buffers if fixed by buffers alone.
+     - minor
+     - The size table was corrected, the macros are clocked about 40 ps ahead of the
+       register tree's mean arrival, and the core is sized from the first synthesis.
+     - the first synthesis's cell count and, after the clock tree, the hold-buffer count, in
+       the run table in ``runs/``

@@ -1,0 +1,926 @@
+// Bukoba-VLU testbench
+
+module vlu_tb;
+
+  localparam int MAX_LOADS = 512;
+  localparam int ERROR_LIMIT = 20;
+  localparam int STALL_LIMIT = 3000;
+  localparam int SKID_ENTRIES = 2;
+  localparam int SETTLE_PCLK = 10;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] WMARK = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] LOADS = 12'h010;
+  localparam logic [11:0] PROBES = 12'h014;
+  localparam logic [11:0] HITS = 12'h018;
+  localparam logic [11:0] MISSES = 12'h01C;
+  localparam logic [11:0] REPLAYS = 12'h020;
+  localparam logic [11:0] FILLS = 12'h024;
+
+  real period_ns = 1.25;
+  string test = "";
+  bit started = 0;
+
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic preset_n = 0;
+
+  logic         dsp_valid;
+  logic         dsp_ready;
+  logic [47:0]  dsp_base;
+  logic [47:0]  dsp_stride;
+  logic         dsp_ew64;
+  logic         dsp_gather;
+  logic [15:0]  dsp_mask;
+  logic [4:0]   dsp_vd;
+  logic [511:0] dsp_index;
+  logic         vrf_wr_valid;
+  logic         vrf_wr_ready;
+  logic [4:0]   vrf_wr_vd;
+  logic [511:0] vrf_wr_data;
+  logic [63:0]  vrf_wr_be;
+  logic         l1_req_valid;
+  logic         l1_req_ready;
+  logic [41:0]  l1_req_line;
+  logic         l1_rsp_valid;
+  logic         l1_rsp_hit;
+  logic [3:0]   l1_rsp_mshr;
+  logic [511:0] l1_rsp_data;
+  logic         l1_fill_valid;
+  logic [3:0]   l1_fill_mshr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [16:0]  scan_out;
+
+  vlu dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .preset_n     (preset_n),
+    .scan_en      (1'b0),
+    .scan_in      (17'd0),
+    .scan_out     (scan_out),
+    .dsp_valid    (dsp_valid),
+    .dsp_ready    (dsp_ready),
+    .dsp_base     (dsp_base),
+    .dsp_stride   (dsp_stride),
+    .dsp_ew64     (dsp_ew64),
+    .dsp_gather   (dsp_gather),
+    .dsp_mask     (dsp_mask),
+    .dsp_vd       (dsp_vd),
+    .dsp_index    (dsp_index),
+    .vrf_wr_valid (vrf_wr_valid),
+    .vrf_wr_ready (vrf_wr_ready),
+    .vrf_wr_vd    (vrf_wr_vd),
+    .vrf_wr_data  (vrf_wr_data),
+    .vrf_wr_be    (vrf_wr_be),
+    .l1_req_valid (l1_req_valid),
+    .l1_req_ready (l1_req_ready),
+    .l1_req_line  (l1_req_line),
+    .l1_rsp_valid (l1_rsp_valid),
+    .l1_rsp_hit   (l1_rsp_hit),
+    .l1_rsp_mshr  (l1_rsp_mshr),
+    .l1_rsp_data  (l1_rsp_data),
+    .l1_fill_valid(l1_fill_valid),
+    .l1_fill_mshr (l1_fill_mshr),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr)
+  );
+
+  vlu_tb_dispatch u_dispatch (
+    .dsp_valid (dsp_valid),
+    .dsp_ready (dsp_ready),
+    .dsp_base  (dsp_base),
+    .dsp_stride(dsp_stride),
+    .dsp_ew64  (dsp_ew64),
+    .dsp_gather(dsp_gather),
+    .dsp_mask  (dsp_mask),
+    .dsp_vd    (dsp_vd),
+    .dsp_index (dsp_index)
+  );
+
+  vlu_tb_vrf u_vrf (
+    .vrf_wr_valid(vrf_wr_valid),
+    .vrf_wr_ready(vrf_wr_ready),
+    .vrf_wr_vd   (vrf_wr_vd),
+    .vrf_wr_data (vrf_wr_data),
+    .vrf_wr_be   (vrf_wr_be)
+  );
+
+  vlu_tb_l1 u_l1 (
+    .l1_req_valid (l1_req_valid),
+    .l1_req_ready (l1_req_ready),
+    .l1_req_line  (l1_req_line),
+    .l1_rsp_valid (l1_rsp_valid),
+    .l1_rsp_hit   (l1_rsp_hit),
+    .l1_rsp_mshr  (l1_rsp_mshr),
+    .l1_rsp_data  (l1_rsp_data),
+    .l1_fill_valid(l1_fill_valid),
+    .l1_fill_mshr (l1_fill_mshr)
+  );
+
+  vlu_tb_apb u_apb (
+    .pclk       (pclk),
+    .preset_n   (preset_n),
+    .apb_psel   (apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr  (apb_paddr),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // Scoreboard state of the core domain
+  int cycle = 0;
+  int errors = 0;
+  bit sync_first = 1;
+  bit sync_second = 1;
+  bit core_in_reset = 0;
+  bit core_judged = 0;
+  bit was_in_reset = 0;
+  int reset_cycles = 0;
+  int reset_end_cycle = -1;
+  int first_group [0:MAX_LOADS-1];
+  int loads_accepted = 0;
+  int loads_in_flight = 0;
+  int max_in_flight = 0;
+  int last_accept_cycle = -1;
+  int last_retire_cycle = -1;
+  int last_progress = 0;
+  int cap_loads = 64;
+  bit dispatch_off = 0;
+  bit latency_checks = 0;
+  int latency_checked = 0;
+  bit stall_allowed = 0;
+  int lanes = 8;
+  int hits_base = 0;
+
+  // Counter shadows and the events left out while counting was off
+  int excluded [6];
+  int frozen [6];
+  bit counting = 1;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_l1.errors + u_vrf.errors + u_apb.errors;
+  endfunction
+
+  function automatic void finish();
+    int count = total_errors();
+    $display("%s: %0d cycles, %0d loads retired, %0d probes, %0d hits, %0d misses, %0d replays, %0d fills, %0d APB accesses, %0d errors",
+             test, cycle, u_vrf.retired, u_l1.accepted, u_l1.hits, u_l1.misses, u_l1.replays, u_l1.fills, u_apb.accesses,
+             count);
+    if (count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void event_totals(output int totals [6]);
+    totals[0] = loads_accepted;
+    totals[1] = u_l1.accepted;
+    totals[2] = u_l1.hits;
+    totals[3] = u_l1.misses;
+    totals[4] = u_l1.replays;
+    totals[5] = u_l1.fills;
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    started = 1;
+    forever #(period_ns / 2) clk = ~clk;
+  end
+
+  initial begin
+    #2.1;
+    forever #5 pclk = ~pclk;
+  end
+
+  // Drive a quarter period after each edge and sample at three quarters
+  initial begin
+    wait (started);
+    forever begin
+      @(posedge clk);
+      cycle++;
+      sync_second = sync_first;
+      sync_first = rst_n;
+      core_in_reset = !sync_second;
+      #(period_ns * 0.25);
+      u_l1.drive(cycle, core_in_reset);
+      u_dispatch.drive();
+      u_vrf.drive(cycle);
+      #(period_ns * 0.5);
+      sample_cycle();
+      if (total_errors() > ERROR_LIMIT) begin
+        $display("ERROR: too many errors, stopping");
+        finish();
+      end
+    end
+  end
+
+  function automatic void clear_core_state();
+    void'(u_dispatch.sample(1));
+    void'(u_l1.sample(cycle, 1));
+    void'(u_vrf.sample(cycle, 1));
+    u_vrf.reset();
+    loads_accepted = 0;
+    loads_in_flight = 0;
+    last_retire_cycle = -1;
+    for (int k = 0; k < 6; k++)
+      excluded[k] = 0;
+  endfunction
+
+  function automatic void sample_cycle();
+    int accepted;
+    int retired;
+    int head;
+    int complete;
+    int probes_before = u_l1.accepted;
+
+    // Check the ports while the core is in reset
+    if (core_in_reset) begin
+      if (core_judged && (dsp_ready || l1_req_valid || vrf_wr_valid))
+        fail($sformatf("transfer offered in reset cycle %0d: dsp_ready %0d l1_req_valid %0d vrf_wr_valid %0d",
+                       reset_cycles, dsp_ready, l1_req_valid, vrf_wr_valid));
+      reset_cycles++;
+      core_judged = 1;
+      was_in_reset = 1;
+      clear_core_state();
+      last_progress = cycle;
+      return;
+    end
+    if (!core_judged)
+      return;
+
+    // Check the first cycle after reset
+    if (was_in_reset) begin
+      was_in_reset = 0;
+      reset_cycles = 0;
+      reset_end_cycle = cycle;
+      if (dsp_ready)
+        fail("dsp_ready high in the first cycle after reset, before any configuration landed");
+      if (l1_req_valid || vrf_wr_valid)
+        fail("request or retire offered in the first cycle after reset");
+    end
+
+    // Dispatch
+    accepted = u_dispatch.sample(0);
+    if (accepted >= 0) begin
+      if (dispatch_off)
+        fail($sformatf("load %0d accepted while dispatch is disabled", accepted));
+      loads_accepted++;
+      loads_in_flight++;
+      u_vrf.expect_load(accepted, u_dispatch.field_vd(accepted));
+      if (!u_l1.calibrating)
+        u_l1.expect_load(accepted, u_dispatch.field_groups(accepted), first_group[accepted], cycle);
+      last_accept_cycle = cycle;
+      last_progress = cycle;
+    end
+
+    // Cache request port
+    void'(u_l1.sample(cycle, 0));
+    if (u_l1.accepted != probes_before || l1_rsp_valid)
+      last_progress = cycle;
+
+    // Register-file port
+    retired = u_vrf.sample(cycle, 0);
+    if (retired >= 0) begin
+      complete = u_l1.complete_cycle[retired];
+      if (latency_checks && u_dispatch.field_groups(retired) > 0 && complete >= 0 && last_retire_cycle < complete
+          && u_vrf.low_since < complete)
+        latency_checked++;
+      loads_in_flight--;
+      last_retire_cycle = cycle;
+      last_progress = cycle;
+      if (u_vrf.retired % 100 == 0)
+        $display("%s: cycle %0d, %0d loads retired", test, cycle, u_vrf.retired);
+    end
+
+    // Count the loads accepted and not retired after this edge
+    if (loads_in_flight > max_in_flight)
+      max_in_flight = loads_in_flight;
+    if (accepted >= 0 && loads_in_flight > cap_loads + SKID_ENTRIES)
+      fail($sformatf("%0d loads accepted and not retired with the watermark at %0d", loads_in_flight, cap_loads));
+
+    // Check that a completed load retires within 10 cycles of its last hit
+    if (latency_checks && u_vrf.pending_load.size() > 0) begin
+      head = u_vrf.pending_load[0];
+      complete = u_l1.complete_cycle[head];
+      if (u_dispatch.field_groups(head) > 0 && complete >= 0 && cycle == complete + 10
+          && last_retire_cycle < complete && u_vrf.low_since < complete && !vrf_wr_valid)
+        fail($sformatf("load %0d not offered 10 cycles after its last hit", head));
+    end
+
+    // Stop a run that makes no progress
+    if (!stall_allowed && cycle - last_progress > STALL_LIMIT && !idle()) begin
+      fail($sformatf("no progress for %0d cycles", STALL_LIMIT));
+      finish();
+    end
+  endfunction
+
+  function automatic bit idle();
+    return u_dispatch.finished() && u_vrf.pending_load.size() == 0 && u_l1.idle();
+  endfunction
+
+  // Sequence helpers
+  function automatic void use_set(string name);
+    int total = 0;
+    u_dispatch.load_set(name);
+    u_vrf.load_set(name);
+    u_l1.load_set(name, lanes);
+    for (int i = 0; i < MAX_LOADS; i++) begin
+      first_group[i] = total;
+      if (i < u_dispatch.load_count)
+        total += u_dispatch.field_groups(i);
+    end
+    hits_base = u_l1.hit_cycles.size();
+    if (u_dispatch.load_count == 0 || !u_vrf.complete(u_dispatch.load_count) || !u_l1.complete(total)) begin
+      fail($sformatf("case set %s is missing or incomplete", name));
+      finish();
+    end
+    $display("%s: case set %s, %0d loads, %0d groups", test, name, u_dispatch.load_count, total);
+  endfunction
+
+  function automatic void cache(int latency_min, int latency_max, int miss, int remiss, int fill_zero,
+                                int fill_min, int fill_max, int stray);
+    u_l1.latency_min = latency_min;
+    u_l1.latency_max = latency_max;
+    u_l1.miss_percent = miss;
+    u_l1.remiss_percent = remiss;
+    u_l1.fill_zero_percent = fill_zero;
+    u_l1.fill_min = fill_min;
+    u_l1.fill_max = fill_max;
+    u_l1.stray_percent = stray;
+  endfunction
+
+  function automatic void cache_ready(int mode, int percent, int long_percent, int long_min, int long_max);
+    u_l1.ready_mode = mode;
+    u_l1.ready_percent = percent;
+    u_l1.long_percent = long_percent;
+    u_l1.long_min = long_min;
+    u_l1.long_max = long_max;
+  endfunction
+
+  function automatic void vrf_ready(int mode, int percent, int long_percent, int long_min, int long_max);
+    u_vrf.ready_mode = mode;
+    u_vrf.ready_percent = percent;
+    u_vrf.long_percent = long_percent;
+    u_vrf.long_min = long_min;
+    u_vrf.long_max = long_max;
+  endfunction
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic settle();
+    u_apb.wait_cycles(SETTLE_PCLK + 1);
+    clocks(2);
+  endtask
+
+  task automatic wait_accepted(int count, int limit);
+    int start = cycle;
+    while (loads_accepted < count && cycle - start < limit)
+      @(posedge clk);
+  endtask
+
+  task automatic drain(int limit);
+    int start = cycle;
+    while (!idle() && cycle - start < limit)
+      @(posedge clk);
+    if (!idle())
+      fail($sformatf("not drained after %0d cycles: %0d of %0d loads sent, %0d in flight, %0d groups pending",
+                     limit, u_dispatch.next_load, u_dispatch.limit, u_vrf.pending_load.size(),
+                     u_l1.expected_groups.size()));
+    clocks(4);
+  endtask
+
+  task automatic bring_up();
+    u_apb.wait_cycles(4);
+    #3.3;
+    preset_n = 1;
+    clocks(6);
+    #(period_ns * 0.4);
+    rst_n = 1;
+    wait (core_judged && !core_in_reset);
+    $display("%s: resets released at cycle %0d", test, cycle);
+    find_lanes();
+  endtask
+
+  // A single-line load that enables elements 0 and k makes two requests only when k
+  // starts a new pass, so the first such k is LANES.
+  task automatic find_lanes();
+    int requests;
+    int gap;
+    use_set("lanes");
+    lanes = 0;
+    u_l1.calibrating = 1;
+    for (int i = 0; i < u_dispatch.load_count; i++) begin
+      gap = int'(u_dispatch.field_vd(i));
+      requests = u_l1.accepted;
+      u_l1.calibration_line = u_dispatch.field_base(i)[47:6];
+      u_l1.calibration_load = i;
+      u_dispatch.limit = i + 1;
+      drain(400);
+      requests = u_l1.accepted - requests;
+      if (requests == 2 && lanes == 0)
+        lanes = gap;
+      else if (requests != 1 && requests != 2)
+        fail($sformatf("load with elements 0 and %0d made %0d requests", gap, requests));
+    end
+    u_l1.calibrating = 0;
+    u_dispatch.lanes = lanes;
+    if (lanes < 4 || lanes > 8) begin
+      fail($sformatf("LANES found as %0d, outside 4 to 8", lanes));
+      finish();
+    end
+    $display("%s: the design has %0d address lanes", test, lanes);
+  endtask
+
+  task automatic pulse_core_reset(int length);
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 0;
+    clocks(length);
+    #(period_ns * 0.4);
+    rst_n = 1;
+    $display("%s: core reset pulsed for %0d cycles at cycle %0d", test, length, cycle);
+  endtask
+
+  task automatic pulse_apb_reset(int length);
+    @(posedge pclk);
+    #4;
+    preset_n = 0;
+    u_apb.wait_cycles(length);
+    #4;
+    preset_n = 1;
+    $display("%s: APB reset pulsed for %0d pclk cycles at cycle %0d", test, length, cycle);
+  endtask
+
+  // Change the watermarks, trusting a lower limit only once it has crossed
+  task automatic set_wmark(int loads, int replay);
+    u_apb.write_expect(WMARK, 32'(loads) | 32'(replay) << 16, 0);
+    if (loads > cap_loads)
+      cap_loads = loads;
+    if (replay > u_l1.cap_replay)
+      u_l1.cap_replay = replay;
+    settle();
+    cap_loads = loads;
+    u_l1.cap_replay = replay;
+  endtask
+
+  // Counters and status after traffic stops
+  task automatic check_counters(logic [31:0] status_expected);
+    int totals [6];
+    logic [11:0] addresses [6];
+    logic [31:0] value;
+    int stray = u_l1.stray_percent;
+    addresses = '{LOADS, PROBES, HITS, MISSES, REPLAYS, FILLS};
+
+    // Hold stray fill notices until every counter has been read
+    u_l1.stray_percent = 0;
+    u_apb.wait_cycles(SETTLE_PCLK + 1);
+    event_totals(totals);
+    if (!counting)
+      for (int k = 0; k < 6; k++)
+        totals[k] = frozen[k];
+    for (int k = 0; k < 6; k++) begin
+      u_apb.read(addresses[k], value);
+      if (value !== 32'(totals[k] - excluded[k]))
+        fail($sformatf("counter at %h reads %0d, expected %0d", addresses[k], value, totals[k] - excluded[k]));
+    end
+    u_apb.read(STATUS, value);
+    u_l1.stray_percent = stray;
+    if (value !== status_expected)
+      fail($sformatf("STATUS reads %h after traffic stopped, expected %h", value, status_expected));
+    $display("%s: counters checked: %0d loads, %0d probes, %0d hits, %0d misses, %0d replays, %0d fills",
+             test, totals[0] - excluded[0], totals[1] - excluded[1], totals[2] - excluded[2],
+             totals[3] - excluded[3], totals[4] - excluded[4], totals[5] - excluded[5]);
+  endtask
+
+  task automatic counting_off();
+    event_totals(frozen);
+    counting = 0;
+  endtask
+
+  task automatic counting_on();
+    int totals [6];
+    event_totals(totals);
+    for (int k = 0; k < 6; k++)
+      excluded[k] += totals[k] - frozen[k];
+    counting = 1;
+  endtask
+
+  // Measure hit groups per cycle between two hits of the run
+  function automatic real hit_rate(int first, int last);
+    if (u_l1.hit_cycles.size() <= hits_base + last)
+      return 0.0;
+    return real'(last - first) / real'(u_l1.hit_cycles[hits_base + last] - u_l1.hit_cycles[hits_base + first]);
+  endfunction
+
+  function automatic void check_in_flight(int low, string phase);
+    if (max_in_flight < low)
+      fail($sformatf("%s: at most %0d loads in flight, expected at least %0d", phase, max_in_flight, low));
+    else
+      $display("%s: %s: up to %0d loads in flight", test, phase, max_in_flight);
+  endfunction
+
+  // Runs
+  task automatic run_workload(int latency, bit figure);
+    real rate;
+    void'($value$plusargs("cache_latency=%d", latency));
+    latency_checks = 1;
+    bring_up();
+    cache(latency, latency, 0, 0, 0, 1, 1, 0);
+    use_set("workload");
+    drain(5000);
+    rate = hit_rate(50, 350);
+    if (figure) begin
+      $display("FIGURE hit_groups_per_cycle %.3f", rate);
+      $display("FIGURE steady_start_ns %.1f", u_l1.hit_times[hits_base + 50] / 1ns);
+      $display("FIGURE steady_end_ns %.1f", u_l1.hit_times[hits_base + 350] / 1ns);
+    end
+    $display("%s: %.3f hit groups per cycle at a cache latency of %0d, up to %0d requests outstanding",
+             test, rate, latency, u_l1.max_outstanding);
+    $display("%s: %0d retire latencies checked", test, latency_checked);
+    if (rate < 0.995)
+      fail($sformatf("sustained hit rate %.3f groups per cycle, expected 1", rate));
+    check_counters(0);
+  endtask
+
+  task automatic run_hits(string name);
+    latency_checks = 1;
+    bring_up();
+    cache(1, 7, 0, 0, 0, 1, 1, 0);
+    cache_ready(1, 85, 0, 1, 1);
+    vrf_ready(1, 85, 0, 1, 1);
+    use_set(name);
+    u_dispatch.valid_percent = 80;
+    drain(20000);
+    $display("%s: %0d retire latencies checked", test, latency_checked);
+    check_counters(0);
+  endtask
+
+  task automatic run_miss_ooo();
+    bring_up();
+    cache(1, 7, 60, 20, 10, 1, 60, 5);
+    cache_ready(1, 90, 0, 1, 1);
+    vrf_ready(1, 90, 0, 1, 1);
+    use_set("miss");
+    u_dispatch.valid_percent = 90;
+    drain(30000);
+    $display("%s: %0d fill notices out of order, %0d stray, %0d replay latencies checked", test,
+             u_l1.out_of_order_fills, u_l1.stray_fills, u_l1.bound_checks);
+    if (u_l1.out_of_order_fills == 0)
+      fail("no fill notice came out of order");
+    check_counters(0);
+  endtask
+
+  task automatic run_fill_same_cycle();
+    int delay;
+    bring_up();
+    use_set("isolated");
+    u_l1.exact_wake = 1;
+
+    // Isolated loads, alternating a same-cycle fill with a later one
+    for (int i = 0; i < u_dispatch.load_count; i++) begin
+      delay = i % 2 == 0 ? 0 : 1 + (i / 2) % 5;
+      cache(1 + i % 7, 1 + i % 7, 100, 0, 0, delay, delay, 0);
+      u_dispatch.limit = i + 1;
+      drain(400);
+    end
+    if (u_l1.exact_checks != u_dispatch.load_count)
+      fail($sformatf("%0d of %0d replay latencies checked", u_l1.exact_checks, u_dispatch.load_count));
+    $display("%s: %0d isolated replay latencies checked", test, u_l1.exact_checks);
+    check_counters(0);
+
+    // Streaming loads with half of the fills in the miss cycle
+    u_l1.exact_wake = 0;
+    cache(1, 7, 50, 0, 50, 1, 10, 0);
+    vrf_ready(1, 90, 0, 1, 1);
+    use_set("stream");
+    u_dispatch.valid_percent = 10;
+    drain(30000);
+    $display("%s: %0d streaming replay latencies checked against 5 cycles", test, u_l1.bound_checks);
+    if (u_l1.bound_checks < 10)
+      fail("too few replay latencies checked while streaming");
+    check_counters(0);
+  endtask
+
+  task automatic run_backpressure();
+    bring_up();
+    cache(1, 7, 15, 0, 10, 1, 30, 0);
+    cache_ready(2, 100, 30, 50, 200);
+    vrf_ready(2, 100, 30, 50, 200);
+    use_set("backpressure");
+    drain(40000);
+    check_counters(0);
+  endtask
+
+  task automatic run_core_reset();
+    int resume;
+    int limit = int'(SETTLE_PCLK * 10.0 / period_ns) + 4;
+    bring_up();
+    cache(1, 7, 30, 10, 10, 1, 40, 0);
+    cache_ready(1, 90, 0, 1, 1);
+    vrf_ready(1, 90, 0, 1, 1);
+    use_set("core_reset");
+    wait_accepted(20, 2000);
+
+    // Program a configuration other than the defaults
+    set_wmark(3, 12);
+    wait_accepted(60, 4000);
+
+    // Leave loads in flight and an orphan error before the reset
+    u_vrf.force_low = 1;
+    u_apb.write_expect(CTRL, 32'h2, 0);
+    settle();
+    dispatch_off = 1;
+    u_l1.orphan_hit = 0;
+    u_l1.orphan_request = 1;
+    u_apb.wait_cycles(SETTLE_PCLK + 1);
+    u_apb.read_expect(STATUS, 32'h0001_0000, 32'h0001_0000, 0);
+    if (loads_in_flight == 0)
+      fail("no load in flight before the core reset");
+    $display("%s: %0d loads in flight, %0d groups parked before the core reset", test, loads_in_flight,
+             u_l1.parked_total);
+
+    // Reset the core alone, reading APB meanwhile
+    fork
+      pulse_core_reset(4);
+      u_apb.read_expect(WMARK, 32'(3) | 32'(12) << 16, 32'hFFFFFFFF, 0);
+    join
+    u_vrf.force_low = 0;
+
+    // Dispatch stays disabled as programmed, and the core state is clear
+    stall_allowed = 1;
+    u_apb.wait_cycles(SETTLE_PCLK + 1);
+    u_apb.read_expect(STATUS, 32'h0, 32'hFFFFFFFF, 0);
+    u_apb.wait_cycles(20);
+    u_apb.read_expect(CTRL, 32'h2, 32'hFFFFFFFF, 0);
+    stall_allowed = 0;
+    u_apb.write_expect(CTRL, 32'h3, 0);
+    resume = cycle;
+    dispatch_off = 0;
+    while (last_accept_cycle < resume && cycle - resume < 200)
+      @(posedge clk);
+    if (last_accept_cycle < resume || last_accept_cycle - resume > limit)
+      fail($sformatf("dispatch resumed %0d cycles after the enable", last_accept_cycle - resume));
+
+    // The programmed watermark holds from the first load after reset
+    max_in_flight = loads_in_flight;
+    u_vrf.force_low = 1;
+    clocks(100);
+    u_vrf.force_low = 0;
+    check_in_flight(3, "after reset");
+
+    // Reset again in the middle of misses, and resume on the programmed values
+    wait_accepted(loads_accepted + 40, 4000);
+    while ((u_l1.requests.size() == 0 || u_l1.parked_total == 0) && !u_dispatch.finished())
+      @(posedge clk);
+    pulse_core_reset(3);
+    wait (!core_in_reset && !was_in_reset);
+    resume = reset_end_cycle;
+    while (last_accept_cycle < resume && cycle - resume < 400)
+      @(posedge clk);
+    if (last_accept_cycle < resume || last_accept_cycle - resume > limit)
+      fail($sformatf("dispatch resumed %0d cycles after the reset ended", last_accept_cycle - resume));
+    max_in_flight = loads_in_flight;
+    u_vrf.force_low = 1;
+    clocks(100);
+    u_vrf.force_low = 0;
+    check_in_flight(3, "after the second reset");
+
+    set_wmark(64, 128);
+    drain(40000);
+    check_counters(0);
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] value;
+    bring_up();
+    cache(1, 7, 30, 10, 10, 1, 40, 0);
+    cache_ready(1, 90, 0, 1, 1);
+    vrf_ready(1, 90, 0, 1, 1);
+    use_set("apb_reset");
+    wait_accepted(20, 2000);
+
+    // Lower the load watermark and see it hold
+    set_wmark(2, 100);
+    max_in_flight = loads_in_flight;
+    u_vrf.force_low = 1;
+    clocks(150);
+    u_vrf.force_low = 0;
+    check_in_flight(2, "watermark 2");
+
+    // Reset APB alone in mid-traffic, with an access in the first cycle after
+    wait_accepted(loads_accepted + 30, 4000);
+    cap_loads = 64;
+    u_l1.cap_replay = 128;
+    pulse_apb_reset(4);
+    u_apb.read_expect(CTRL, 32'h3, 32'hFFFFFFFF, 0);
+    u_apb.read_expect(WMARK, 32'(64) | 32'(128) << 16, 32'hFFFFFFFF, 0);
+    settle();
+
+    // The defaults reach the core
+    max_in_flight = loads_in_flight;
+    u_vrf.force_low = 1;
+    clocks(150);
+    u_vrf.force_low = 0;
+    check_in_flight(8, "defaults after the APB reset");
+
+    // Hold an access on the bus through a second APB reset
+    u_apb.write_expect(WMARK, 32'(64) | 32'(100) << 16, 0);
+    fork
+      pulse_apb_reset(5);
+      begin
+        u_apb.wait_cycles(2);
+        u_apb.read_expect(WMARK, 32'(64) | 32'(128) << 16, 32'hFFFFFFFF, 0);
+      end
+    join
+    settle();
+    drain(40000);
+    check_counters(0);
+  endtask
+
+  task automatic run_apb_regs();
+    logic [119:0] script [0:127];
+    logic [31:0] value;
+    int steps = 0;
+    int deadline;
+    int resume;
+    int limit = int'(SETTLE_PCLK * 10.0 / period_ns) + 4;
+
+    bring_up();
+    use_set("traffic");
+    u_dispatch.limit = 0;
+
+    // Register map from the reference model
+    for (int i = 0; i < 128; i++)
+      script[i] = {4'hF, 116'd0};
+    $readmemh("tests/cases/apb_regs_script.hex", script);
+    for (int i = 0; i < 128 && script[i][119:116] != 4'hF; i++) begin
+      if (script[i][116])
+        u_apb.write_expect(script[i][107:96], script[i][95:64], script[i][112]);
+      else
+        u_apb.read_expect(script[i][107:96], script[i][63:32], script[i][31:0], script[i][112]);
+      steps++;
+    end
+    $display("%s: %0d scripted accesses done", test, steps);
+    check_counters(0);
+
+    // Load watermark
+    set_wmark(2, 128);
+    u_vrf.force_low = 1;
+    max_in_flight = loads_in_flight;
+    u_dispatch.limit = 40;
+    clocks(150);
+    u_apb.read(STATUS, value);
+    if (value[6:0] > 2 || int'(value[6:0]) < loads_in_flight - SKID_ENTRIES)
+      fail($sformatf("STATUS shows %0d loads in flight, %0d accepted and not retired", value[6:0], loads_in_flight));
+    u_vrf.force_low = 0;
+    check_in_flight(2, "load watermark 2");
+    drain(20000);
+
+    // Replay watermark
+    set_wmark(64, 4);
+    cache(1, 7, 100, 0, 0, 300, 400, 0);
+    u_l1.max_in_use = 0;
+    u_dispatch.limit = 80;
+    clocks(200);
+    u_apb.read(STATUS, value);
+    if (u_l1.max_in_use != 4 || value[15:8] != 4)
+      fail($sformatf("replay watermark 4: %0d entries seen in use, STATUS shows %0d", u_l1.max_in_use, value[15:8]));
+    else
+      $display("%s: replay watermark 4 holds", test);
+    cache(1, 7, 0, 0, 0, 300, 400, 0);
+    drain(20000);
+    set_wmark(64, 128);
+    check_counters(0);
+
+    // Counters hold while counting is disabled
+    u_apb.write_expect(CTRL, 32'h1, 0);
+    settle();
+    counting_off();
+    cache(1, 7, 30, 0, 10, 1, 20, 3);
+    u_dispatch.limit = 120;
+    drain(20000);
+    check_counters(0);
+    u_l1.stray_percent = 0;
+    u_apb.write_expect(CTRL, 32'h3, 0);
+    settle();
+    counting_on();
+    u_l1.stray_percent = 3;
+    u_dispatch.limit = 160;
+    drain(20000);
+    check_counters(0);
+
+    // Dispatch enable takes effect within 10 pclk cycles of the write
+    u_dispatch.limit = 240;
+    wait_accepted(loads_accepted + 5, 1000);
+    u_apb.write_expect(CTRL, 32'h2, 0);
+    deadline = cycle + limit;
+    while (cycle < deadline)
+      @(posedge clk);
+    dispatch_off = 1;
+    stall_allowed = 1;
+    clocks(120);
+    stall_allowed = 0;
+    u_apb.write_expect(CTRL, 32'h3, 0);
+    resume = cycle;
+    dispatch_off = 0;
+    while (last_accept_cycle < resume && cycle - resume < 200)
+      @(posedge clk);
+    if (last_accept_cycle < resume || last_accept_cycle - resume > limit)
+      fail($sformatf("dispatch resumed %0d cycles after the enable", last_accept_cycle - resume));
+    drain(20000);
+
+    // Orphan responses set the sticky error, and writing 1 clears it
+    u_l1.orphan_hit = 0;
+    u_l1.orphan_request = 1;
+    u_apb.wait_cycles(SETTLE_PCLK + 1);
+    u_apb.read_expect(STATUS, 32'h0001_0000, 32'hFFFFFFFF, 0);
+    u_apb.write_expect(STATUS, 32'hFFFE_FFFF, 0);
+    u_apb.wait_cycles(SETTLE_PCLK + 1);
+    u_apb.read_expect(STATUS, 32'h0001_0000, 32'hFFFFFFFF, 0);
+    u_apb.write_expect(STATUS, 32'h0001_0000, 0);
+    u_apb.wait_cycles(SETTLE_PCLK + 1);
+    u_apb.read_expect(STATUS, 32'h0, 32'hFFFFFFFF, 0);
+    u_l1.orphan_hit = 1;
+    u_l1.orphan_request = 1;
+    u_apb.wait_cycles(SETTLE_PCLK + 1);
+    u_apb.read_expect(STATUS, 32'h0001_0000, 32'hFFFFFFFF, 0);
+    u_apb.write_expect(STATUS, 32'h0001_0000, 0);
+    $display("%s: orphan responses flagged and cleared", test);
+    check_counters(0);
+  endtask
+
+  task automatic run_random();
+    bring_up();
+    cache(1, 12, 30, 10, 20, 1, 40, 3);
+    cache_ready(2, 100, 10, 20, 60);
+    vrf_ready(2, 100, 10, 20, 80);
+    use_set("random");
+    u_dispatch.valid_percent = 70;
+    wait_accepted(100, 20000);
+    set_wmark($urandom_range(64, 1), $urandom_range(128, 4));
+    $display("%s: watermarks %0d loads, %0d replay entries", test, cap_loads, u_l1.cap_replay);
+    wait_accepted(250, 40000);
+    set_wmark(64, 128);
+    drain(40000);
+    check_counters(0);
+  endtask
+
+  // Watchdog
+  initial begin
+    #100us;
+    $display("ERROR: watchdog expired at cycle %0d", cycle);
+    errors++;
+    finish();
+  end
+
+  initial begin
+    wait (started);
+    $display("%s: clk period %.3f ns, pclk period 10 ns", test, period_ns);
+    case (test)
+      "workload": run_workload(4, 1);
+      "strided": run_hits("strided");
+      "gather": run_hits("gather");
+      "miss_ooo": run_miss_ooo();
+      "fill_same_cycle": run_fill_same_cycle();
+      "backpressure": run_backpressure();
+      "long_latency": run_workload(7, 0);
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "apb_regs": run_apb_regs();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+endmodule
