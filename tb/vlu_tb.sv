@@ -152,6 +152,9 @@ module vlu_tb;
   bit sync_first = 1;
   bit sync_second = 1;
   bit core_in_reset = 0;
+  bit reset_entry = 0;
+  string entry_transfers = "";
+  int entry_retired = -1;
   bit core_judged = 0;
   bit was_in_reset = 0;
   int reset_cycles = 0;
@@ -229,8 +232,9 @@ module vlu_tb;
       sync_second = sync_first;
       sync_first = rst_n;
       core_in_reset = !sync_second;
+      reset_entry = core_in_reset && core_judged && reset_cycles == 0;
       #(period_ns * 0.25);
-      u_l1.drive(cycle, core_in_reset);
+      u_l1.drive(cycle, core_in_reset, reset_entry);
       u_dispatch.drive();
       u_vrf.drive(cycle);
       #(period_ns * 0.5);
@@ -261,8 +265,9 @@ module vlu_tb;
     int complete;
     int probes_before = u_l1.accepted;
 
-    // Check the ports while the core is in reset
-    if (core_in_reset) begin
+    // Check the ports while the core is in reset. The first cycle of the window
+    // ends at the third edge after rst_n falls, so its transfers take place.
+    if (core_in_reset && !reset_entry) begin
       if (core_judged && (dsp_ready || l1_req_valid || vrf_wr_valid))
         fail($sformatf("transfer offered in reset cycle %0d: dsp_ready %0d l1_req_valid %0d vrf_wr_valid %0d",
                        reset_cycles, dsp_ready, l1_req_valid, vrf_wr_valid));
@@ -333,6 +338,18 @@ module vlu_tb;
       if (u_dispatch.field_groups(head) > 0 && complete >= 0 && cycle == complete + 10
           && last_retire_cycle < complete && u_vrf.low_since < complete && !vrf_wr_valid)
         fail($sformatf("load %0d not offered 10 cycles after its last hit", head));
+    end
+
+    // Drop what the reset takes after the third edge
+    if (reset_entry) begin
+      entry_retired = retired;
+      entry_transfers = $sformatf("dispatch %0d, request %0d, retire %0d", accepted >= 0,
+                                  u_l1.accepted != probes_before, retired >= 0);
+      reset_cycles++;
+      was_in_reset = 1;
+      clear_core_state();
+      last_progress = cycle;
+      return;
     end
 
     // Stop a run that makes no progress
@@ -468,7 +485,8 @@ module vlu_tb;
     clocks(length);
     #(period_ns * 0.4);
     rst_n = 1;
-    $display("%s: core reset pulsed for %0d cycles at cycle %0d", test, length, cycle);
+    $display("%s: core reset pulsed for %0d cycles at cycle %0d, transfers at the third edge: %s", test, length,
+             cycle, entry_transfers);
   endtask
 
   task automatic pulse_apb_reset(int length);
@@ -606,6 +624,11 @@ module vlu_tb;
     use_set("isolated");
     u_l1.exact_wake = 1;
 
+    // Check that every isolated load is one group
+    for (int i = 0; i < u_dispatch.load_count; i++)
+      if (u_dispatch.field_groups(i) != 1)
+        fail($sformatf("isolated load %0d makes %0d groups at %0d lanes", i, u_dispatch.field_groups(i), lanes));
+
     // Isolated loads, alternating a same-cycle fill with a later one
     for (int i = 0; i < u_dispatch.load_count; i++) begin
       delay = i % 2 == 0 ? 0 : 1 + (i / 2) % 5;
@@ -669,16 +692,25 @@ module vlu_tb;
     $display("%s: %0d loads in flight, %0d groups parked before the core reset", test, loads_in_flight,
              u_l1.parked_total);
 
-    // Reset the core alone, reading APB meanwhile
+    // Reset the core alone, reading APB meanwhile, and take the waiting retire at the third edge
+    u_vrf.ready_mode = 0;
     fork
       pulse_core_reset(4);
       u_apb.read_expect(WMARK, 32'(3) | 32'(12) << 16, 32'hFFFFFFFF, 0);
+      begin
+        wait (reset_entry);
+        u_vrf.force_low = 0;
+      end
     join
-    u_vrf.force_low = 0;
+    u_vrf.ready_mode = 1;
+    if (entry_retired < 0)
+      fail("no retire transfer at the third edge after rst_n fell");
 
-    // Dispatch stays disabled as programmed, and the core state is clear
+    // Dispatch stays disabled as programmed, the core fields clear and ERR_ORPHAN holds
     stall_allowed = 1;
     u_apb.wait_cycles(SETTLE_PCLK + 1);
+    u_apb.read_expect(STATUS, 32'h0001_0000, 32'hFFFFFFFF, 0);
+    u_apb.write_expect(STATUS, 32'h0001_0000, 0);
     u_apb.read_expect(STATUS, 32'h0, 32'hFFFFFFFF, 0);
     u_apb.wait_cycles(20);
     u_apb.read_expect(CTRL, 32'h2, 32'hFFFFFFFF, 0);
@@ -720,8 +752,22 @@ module vlu_tb;
     check_counters(0);
   endtask
 
+  // An access that waits for the end of an APB reset begins its setup phase in the
+  // cycle that begins at the second pclk edge after preset_n rises.
+  function automatic void check_first_access(int expected_restarts);
+    if (u_apb.setup_cycle != u_apb.reset_end_cycle)
+      fail($sformatf("APB access began in pclk cycle %0d, the first cycle after the reset is %0d",
+                     u_apb.setup_cycle, u_apb.reset_end_cycle));
+    else if (u_apb.restarts != expected_restarts)
+      fail($sformatf("%0d APB accesses cut off by the reset, expected %0d", u_apb.restarts, expected_restarts));
+    else
+      $display("%s: APB access began in pclk cycle %0d, the first after the reset, %0d cut off", test,
+               u_apb.setup_cycle, u_apb.restarts);
+  endfunction
+
   task automatic run_apb_reset();
     logic [31:0] value;
+    int restarts;
     bring_up();
     cache(1, 7, 30, 10, 10, 1, 40, 0);
     cache_ready(1, 90, 0, 1, 1);
@@ -743,6 +789,7 @@ module vlu_tb;
     u_l1.cap_replay = 128;
     pulse_apb_reset(4);
     u_apb.read_expect(CTRL, 32'h3, 32'hFFFFFFFF, 0);
+    check_first_access(0);
     u_apb.read_expect(WMARK, 32'(64) | 32'(128) << 16, 32'hFFFFFFFF, 0);
     settle();
 
@@ -755,6 +802,7 @@ module vlu_tb;
 
     // Hold an access on the bus through a second APB reset
     u_apb.write_expect(WMARK, 32'(64) | 32'(100) << 16, 0);
+    restarts = u_apb.restarts;
     fork
       pulse_apb_reset(5);
       begin
@@ -762,6 +810,26 @@ module vlu_tb;
         u_apb.read_expect(WMARK, 32'(64) | 32'(128) << 16, 32'hFFFFFFFF, 0);
       end
     join
+    check_first_access(restarts + 1);
+    settle();
+
+    // Complete a read at the third edge after preset_n falls, before the registers reset
+    u_apb.write_expect(WMARK, 32'(64) | 32'(90) << 16, 0);
+    restarts = u_apb.restarts;
+    @(posedge pclk);
+    #3;
+    fork
+      pulse_apb_reset(3);
+      u_apb.read_expect(WMARK, 32'(64) | 32'(90) << 16, 32'hFFFFFFFF, 0);
+    join
+    if (u_apb.restarts != restarts || u_apb.done_cycle != u_apb.reset_start_cycle)
+      fail($sformatf("APB read completed in pclk cycle %0d with %0d cut off, expected cycle %0d with none",
+                     u_apb.done_cycle, u_apb.restarts - restarts, u_apb.reset_start_cycle));
+    else
+      $display("%s: APB read completed in pclk cycle %0d, which ends at the third edge after preset_n fell",
+               test, u_apb.done_cycle);
+    u_apb.read_expect(WMARK, 32'(64) | 32'(128) << 16, 32'hFFFFFFFF, 0);
+    check_first_access(restarts);
     settle();
     drain(40000);
     check_counters(0);

@@ -18,8 +18,15 @@ module vlu_tb_apb (
   phase_t phase = IDLE;
   bit sync_first = 1;
   bit sync_second = 1;
+  bit sync_third = 1;
   bit in_reset = 0;
+  bit bus_reset = 0;
   int cycle = 0;
+  int reset_start_cycle = -1;
+  int reset_end_cycle = -1;
+  int done_cycle = -1;
+  int setup_cycle = -1;
+  int restarts = 0;
   int errors = 0;
   int accesses = 0;
 
@@ -49,6 +56,14 @@ module vlu_tb_apb (
 
   // Drive one pclk cycle
   function automatic void drive();
+
+    // Drop an access cut off by the reset and repeat it with a new setup phase
+    if (bus_reset && phase != IDLE) begin
+      phase = IDLE;
+      request = 1;
+      restarts++;
+    end
+
     case (phase)
       SETUP: begin
         apb_penable = 1;
@@ -57,7 +72,8 @@ module vlu_tb_apb (
       end
       ACCESS: ;
       default: begin
-        if (request) begin
+        if (request && !in_reset) begin
+          setup_cycle = cycle;
           apb_psel = 1;
           apb_penable = 0;
           apb_pwrite = request_write;
@@ -78,13 +94,13 @@ module vlu_tb_apb (
 
   // Sample one pclk cycle
   function automatic void sample();
-    if (in_reset && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0))
+    if (bus_reset && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0))
       fail("apb_pready, apb_pslverr or apb_prdata not low in reset");
     if (phase == SETUP && apb_pready)
       fail($sformatf("apb_pready high in the setup phase of an access to %h", apb_paddr));
 
     // Count the access cycles out of reset, which must be exactly two
-    if (phase != ACCESS || in_reset)
+    if (phase != ACCESS || bus_reset)
       return;
     access_cycles++;
     if (apb_pready) begin
@@ -93,6 +109,7 @@ module vlu_tb_apb (
       result_data = apb_prdata;
       result_error = apb_pslverr;
       phase = IDLE;
+      done_cycle = cycle;
       accesses++;
       done_count++;
     end else if (access_cycles == 2) begin
@@ -104,14 +121,21 @@ module vlu_tb_apb (
     end
   endfunction
 
-  // Run the pclk side
+  // Run the pclk side. The domain's registers take the reset at the closing edge
+  // of an in_reset cycle, and a bus_reset cycle begins at such an edge.
   initial begin
     forever begin
       @(posedge pclk);
       cycle++;
+      sync_third = sync_second;
       sync_second = sync_first;
       sync_first = preset_n;
+      if (!in_reset && !sync_second)
+        reset_start_cycle = cycle;
+      if (in_reset && sync_second)
+        reset_end_cycle = cycle;
       in_reset = !sync_second;
+      bus_reset = !sync_third;
       #2.5;
       drive();
       #5;

@@ -368,13 +368,15 @@ module vlu_tb_l1 (
   endfunction
 
   // Drive one cycle
-  function automatic void drive(int cycle, bit in_reset);
+  function automatic void drive(int cycle, bit in_reset, bit reset_entry);
     int allocated = -1;
     response_now = 0;
     for (int m = 0; m < 16; m++)
       mshr_parked_now[m] = 0;
+
+    // Take requests up to the third edge after rst_n falls, and answer none of them
     if (in_reset) begin
-      l1_req_ready = 0;
+      l1_req_ready = reset_entry && ready_policy();
       l1_rsp_valid = 0;
       l1_fill_valid = 0;
       return;

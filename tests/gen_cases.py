@@ -145,11 +145,18 @@ def lanes_set(rng):
     return loads
 
 
+# Enable only elements 0 to 3, which share pass 0 and one line at any LANES. Each load
+# is then one group, and its replay time is exact.
 def isolated_set(rng):
     loads = []
     for i in range(24):
         base = (0x0000_0800_0000 + 64 * 37 * i) & vlu_ref.ADDRESS_MASK
-        loads.append(Load(base, 8, True, False, rng.choice([0xFF, 0x0F, 0x81, 0x3C]), i, rng.getrandbits(512)))
+        ew64 = (i // 2) % 2 == 0
+        stride = 8 if ew64 else rng.choice([4, 16])
+        mask = rng.choice([0x0F, 0x01, 0x09, 0x06, 0x0C])
+        if ew64:
+            mask |= rng.getrandbits(8) << 8
+        loads.append(Load(base, stride, ew64, False, mask, i, rng.getrandbits(512)))
     return loads
 
 
