@@ -67,7 +67,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=apb_regs",
-      "+test=random"
+      "+test=random",
+      "+test=replay_order"
     ]
   },
   "spec": "doc/interface.rst",

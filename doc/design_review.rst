@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before any design work began. The
 worked concrete cases through the plan step by step and recomputed its budgets, and it kept
 only faults that it could show with a failing case. Every finding below was fixed in the plan,
 and :doc:`specification` and :doc:`interface` describe the fixed design. The last column names
-the testbench run (by its ``+test`` plusarg), model or flow result that covers the finding.
+the testbench runs (by their ``+test`` plusarg), the Murphi runs of ``make model`` and the
+scenarios of :doc:`replay_protocol`, or the flow results that cover the finding.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,9 @@ the testbench run (by its ``+test`` plusarg), model or flow result that covers t
      - Each new request writes its record into its reserved entry as it is sent. A miss sets
        only the entry's flops, and a fill meets its miss response in R1 (park bypass). The
        replay is at the port in cycle 4.
-     - ``+test=fill_same_cycle``, the pipeline model of ``make model``
+     - ``+test=fill_same_cycle`` (scenarios T1 and T3 of :doc:`replay_protocol`, checked to
+       the cycle), and the pipeline model of ``make model`` in runs ``pipe_latency`` and
+       ``pipe_short_bank``, with ``pipe_no_bypass`` failing as intended
    * - R2
      - Group G1 misses on m in the cycle of m's fill notice. G2, sent a cycle later to the
        same line, races the fill and is answered as a miss naming m. No notice follows, so
@@ -33,8 +36,9 @@ the testbench run (by its ``+test`` plusarg), model or flow result that covers t
      - serious
      - The interface forbids a miss response naming m after m's fill notice. The cache
        answers such a lookup as a hit.
-     - the message model of ``make model``, and the testbench's cache model, which asserts
-       the rule in ``+test=miss_ooo`` and ``+test=random``
+     - the message model of ``make model`` in run ``msg``, with ``msg_late_miss`` (scenario
+       T2) ending in deadlock as intended, and the testbench's cache model, which asserts the
+       rule in ``+test=miss_ooo`` and ``+test=random``
    * - R3
      - A retire read issued in cycle k lands at the end of k + 1. A two-entry queue whose
        credit returns in k + 3 reads only two cycles in three, and a drop of
@@ -42,7 +46,13 @@ the testbench run (by its ``+test`` plusarg), model or flow result that covers t
        has the same turn.
      - serious
      - Three-entry output and request queues, with credits that count reads in flight.
-     - ``+test=backpressure``, and ``+test=workload`` measuring one group a cycle
+     - ``+test=backpressure``, ``+test=workload`` measuring one group a cycle, and
+       ``+test=replay_order``, which fills the 128-entry replay queue with misses on one MSHR
+       ID, replays it, in part behind a held ``l1_req_ready``, and checks the order across
+       banks and by age, and every retire. The pipeline model of ``make model`` checks that
+       the request queue never overflows (runs ``pipe_latency``, ``pipe_progress`` and
+       ``pipe_short_bank``), and fails without the read in flight in the replay credit
+       (scenario T4) or the same-cycle select in the new-request credit (T5)
    * - R4
      - A 32-bit load with base 0x1000 and stride 4 gave element 9 (pass 1, lane 1) the
        address 0x1004 instead of 0x1024. With ``LANES`` = 6 and e = 8p + l, elements 6, 7,
@@ -51,7 +61,7 @@ the testbench run (by its ``+test`` plusarg), model or flow result that covers t
      - Element e = ``LANES``\*p + l, with a pass base that starts at the base and advances by
        ``LANES``\*stride each pass.
      - ``+test=strided`` (two-pass and negative strides), ``+test=gather`` and
-       ``+test=random`` at the chosen ``LANES``, against the reference model
+       ``+test=random`` at the default ``LANES`` = 4, against the reference model
    * - R5
      - Each probe FIFO entry was held from the request to the park write, L + 4 to L + 5
        cycles for a cache latency L, so 8 entries gave 8/9 group a cycle at L = 5.
@@ -59,7 +69,11 @@ the testbench run (by its ``+test`` plusarg), model or flow result that covers t
      - The extract metadata travel with the data from R1, where the entry is freed, and a
        full FIFO takes a push in the cycle it pops. 8 entries sustain one group a cycle up to
        L = 7.
-     - ``+test=long_latency``, with the testbench's cache at L = 7
+     - ``+test=long_latency``, with the testbench's cache at L = 7, and the limit of 8
+       outstanding requests, which the cache model checks in every run. The pipeline model
+       checks that the probe FIFO never overflows in the same three runs as R3, and fails
+       when ``l1_req_valid`` is not held low with the FIFO full (scenario T6). It has 2 FIFO
+       entries, no pop term in the credit and no throughput measure
    * - R6
      - Dispatch is disabled and both watermarks lowered, then ``rst_n`` is pulsed alone. The
        core's copy returns to its defaults, no toggle edge follows, and a load is accepted in
@@ -87,20 +101,20 @@ the testbench run (by its ``+test`` plusarg), model or flow result that covers t
      - The replay pairs at core x 55 to 72 and 110 to 127 overlapped merge pairs 1 and 2 in
        x with 5 µm between the rows, leaving 1 µm of rows between the halos.
      - serious
-     - Replay pairs flush with the north core edge, the merge row at core y 33 to 61, and no
+     - Replay pairs flush with the north core edge, the merge row at core y 35 to 63, and no
        response pins above the replay pairs.
-     - the floorplan check (``scripts/check_floorplan.tcl`` in CI), and the trial placement's
-       run record in ``runs/``
+     - the floorplan check (``scripts/check_floorplan.tcl`` in CI). The trial placement has
+       no run record yet
    * - R10
      - The north band held about 4,010 µm² of cells in 6,136 µm² of rows (65%, 71 to 81%
        after growth) against 42% in the south band, in the band that carries the response
        fan-out.
      - serious
      - The floorplan of R9 and the probe FIFO in the merge-row channels. The specification's
-       estimate is now 41% north, 45% in the merge row and 60% south before growth, with the
-       merge row to move up 6 µm if the south band exceeds 65%.
-     - the density and congestion maps of the trial placement, in its run record in
-       ``runs/``
+       estimate is now 50% north, 51% in the merge row and 60% south before growth, with the
+       merge row to move up 5 µm if the trial placement shows the south band above 65%.
+     - the density and congestion maps of the trial placement, which has no run record
+       yet
    * - R11
      - The dispatch buffer and slot table need about 2,700 flops, not 1,900, the replay
        select about 7,000 cells, and the 1,704 macro inputs 24 to 31 ps of hold at FF, about
@@ -108,5 +122,6 @@ the testbench run (by its ``+test`` plusarg), model or flow result that covers t
      - minor
      - The size table was corrected, the macros are clocked about 40 ps ahead of the
        register tree's mean arrival, and the core is sized from the first synthesis.
-     - the first synthesis's cell count and, after the clock tree, the hold-buffer count, in
-       the run table in ``runs/``
+     - the run record "First synthesis and the lane count" (59,484 logic cells at
+       ``LANES`` = 4, which set the lane count). The hold-buffer count after the clock tree
+       is not yet measured, because no clock tree has been built

@@ -9,7 +9,8 @@ place it once for each performance core. Its ports, registers and protocol rules
 Hand-off views
 ==============
 
-The Makefile builds all these views from a clean checkout with the installed tools.
+The Makefile builds all these views from a clean checkout with the installed tools, with
+the top's default of ``LANES`` = 4.
 
 ================  ===========================================================================
 View              Contents
@@ -44,12 +45,13 @@ and the interface states what each one drops.
 Port budgets
 ============
 
-Every port is registered at the block edge. The budgets in :doc:`interface` count from the
-mean clock arrival at the block's port registers, and they assume that a
-``BUFx4_ASAP7_75t_R`` drives each input and that each output sees a 4 fF load. If your driver
-is weaker or your load is larger, the block's Liberty view gives the real arrival and
-required times. The cache ports leave the cache most of the cycle, so keep the L1 next to the
-north edge and the register file next to the south edge.
+Every port is registered at the block edge except ``l1_req_valid``, which is the request
+queue's head flop ANDed with a credit formed from flops inside the block. The budgets in
+:doc:`interface` count from the mean clock arrival at the block's port registers, and they
+assume that a ``BUFx4_ASAP7_75t_R`` drives each input and that each output sees a 4 fF load.
+If your driver is weaker or your load is larger, the block's Liberty view gives the real
+arrival and required times. The cache ports leave the cache most of the cycle, so keep the L1
+next to the north edge and the register file next to the south edge.
 
 Obligations of the L1
 =====================

@@ -22,8 +22,8 @@ captured by the edge at the end of cycle 0. A transfer on a valid/ready port tak
 every cycle in which both valid and ready are high at that edge.
 
 ``LANES`` is the number of address lanes, a parameter of the top level ``vlu``. It defaults to
-8, and the build may set any value from 4 to 8. The rules below hold for any value, and your
-testbench must take the value from the design.
+4, the count chosen at the first synthesis, and the build may set any value from 4 to 8. The
+rules below hold for any value, and your testbench must take the value from the design.
 
 Clocks and modes
 ================
@@ -43,13 +43,13 @@ reset is applied.
 Ports
 =====
 
-Every port is registered at its edge of the block. The budget of an input is the latest time
-after the clock edge at which the value reaches the pin. The budget of an output is the time
-that the receiver needs after the pin, so the block drives the pin within the clock period
-less the budget. Budgets count from the mean clock arrival at the port registers, with a
-``BUFx4_ASAP7_75t_R`` driving each input and a 4 fF load on each output. The earliest arrival
-and the required hold time outside the block are both zero. In scan shift mode each port has
-a budget of 4 ns.
+Every port is registered at its edge of the block, except ``l1_req_valid`` (see `Request
+handshake`_). The budget of an input is the latest time after the clock edge at which the
+value reaches the pin. The budget of an output is the time that the receiver needs after the
+pin, so the block drives the pin within the clock period less the budget. Budgets count from
+the mean clock arrival at the port registers, with a ``BUFx4_ASAP7_75t_R`` driving each input
+and a 4 fF load on each output. The earliest arrival and the required hold time outside the
+block are both zero. In scan shift mode each port has a budget of 4 ns.
 
 =======================  =====  ====  ======  ======  ===================
 Port                     Width  Dir   Edge    Clock   Functional budget
@@ -145,9 +145,11 @@ Acceptance
 * the two-entry dispatch buffer is full
 
 Because ``dsp_ready`` comes from a flop, it is computed a cycle ahead, and it counts a
-transfer in every cycle in which one may take place. A load is in flight from its dispatch
-transfer until its retire transfer, and the loads in flight do not exceed ``WMARK.LOADS``,
-which is at most 64.
+transfer in every cycle in which it is high, whether or not ``dsp_valid`` is. When the buffer
+or the loads in flight are one short of their limit and no load is offered, ``dsp_ready`` can
+therefore alternate between high and low. A load is in flight from its dispatch transfer
+through the cycle after its retire transfer, and at most ``WMARK.LOADS`` loads (64 at most)
+are in flight.
 
 Cache request port
 ==================
@@ -164,24 +166,29 @@ different passes are not put into one group, and a pass with no enabled element 
 request. New requests leave in this order, pass by pass within a load and load by load in
 dispatch order.
 
-For example, with ``LANES`` = 8, a 32-bit load with base 0x1000, stride 16 and every element
+For example, with ``LANES`` = 4, a 32-bit load with base 0x1000, stride 16 and every element
 enabled makes four requests, for lines 0x40 (elements 0 to 3), 0x41 (4 to 7), 0x42 (8 to 11)
-and 0x43 (12 to 15). An aligned unit-stride load makes one request with 64-bit elements and
-two requests for the same line with 32-bit elements.
+and 0x43 (12 to 15). An aligned unit-stride load makes two requests for the same line with
+64-bit elements and four with 32-bit elements (one and two with ``LANES`` = 8).
 
 Request handshake
 -----------------
 
-``l1_req_valid`` and ``l1_req_line`` are driven from flops, with no input port in their
-path. Once ``l1_req_valid`` is high, it and
-the line hold until the cache accepts the request with ``l1_req_ready``. Requests can be
-accepted in consecutive cycles. A request that replays a parked group goes ahead of any new
-request that has not yet entered the request queue.
+``l1_req_line`` is driven from flops. ``l1_req_valid`` is the one output that is not. It is
+the head-valid flop of the request queue ANDed with a probe credit formed from flops only, so
+no input port is in its path. Once ``l1_req_valid`` is high, it and the line hold until the
+cache accepts the request with ``l1_req_ready``. Requests can be accepted in consecutive
+cycles. A request that replays a parked group goes ahead of any new request that has not yet
+entered the request queue. The request queue holds three requests, so while ``l1_req_ready``
+is low at most three requests wait in it, in the order in which they will be sent.
 
 A request is outstanding from the cycle in which it is accepted through the cycle in which
-its response arrives. The unit has at most 8 requests outstanding. With this limit it
-sustains one request a cycle for any cache latency up to 7 cycles, where a cache latency of L
-means that the response to a request accepted in cycle t arrives in cycle t + L.
+its response arrives. The probe credit holds ``l1_req_valid`` low while 8 earlier requests are
+outstanding, so the unit has at most 8. With this limit it sustains one request a cycle for
+any cache latency up to 7 cycles, where a cache latency of L means that the response to a
+request accepted in cycle t arrives in cycle t + L. The credit frees the place of a response
+that arrived in the previous cycle at once. A valid taken straight from a flop would free it a
+cycle later and sustain one request a cycle only up to L = 6.
 
 Cache response and fill notice
 ==============================
@@ -207,9 +214,24 @@ MSHR ID. It also wakes a group whose miss response naming that ID arrives in the
 Woken groups are probed again with their original line address, ahead of new requests. When
 a replayed group hits, its elements are written. When it misses again, it parks again with
 the new MSHR ID and waits for that ID's fill notice. A group that is waiting for the response
-to its replay is not parked, and a fill notice does not affect it. Within each replay bank
-the oldest woken group replays first, and the two banks take turns. The order of replays
-across banks is not part of the interface, and your testbench must not depend on it.
+to its replay is not parked, and a fill notice does not affect it.
+
+Replay order
+------------
+
+Each group holds an entry of the replay queue, which has two banks of 64 entries, from its
+first request until it hits. A new request takes its entry as it enters the request queue.
+The entry is the lowest-numbered free entry of the bank with more free entries, bank 0 on a
+tie, counted over the entries that were free at the start of the previous cycle less the one
+taken in it. An entry freed by a hit response in cycle t can therefore be taken by a new request
+that enters the request queue in cycle t + 3 or later.
+
+Within a bank, woken groups replay oldest first, where age is the order in which the groups'
+first requests were sent, and a group that misses again keeps its age. The banks take turns.
+Each time a replay is chosen the turn passes to the bank that was not chosen, a bank with no
+woken group is skipped, and after a core reset bank 0 holds the turn. A group woken by the compare of its
+fill notice can be chosen in the cycle after the notice, and one woken by the park bypass a
+cycle later, as the latency table shows.
 
 Obligations of the cache
 ------------------------
@@ -221,7 +243,9 @@ The unit relies on these rules of the L1, which your cache model must keep and s
   naming m.
 * No miss response naming m arrives after m's fill notice. A lookup that races its fill is
   answered as a hit.
-* m is not reused before its fill notice.
+* m is not reused before its fill notice. Until then, m may be named in miss responses for
+  any number of groups, on one line or on several. The unit wakes every group parked on m
+  with the one notice and does not compare lines.
 * Every MSHR ID named in a miss response receives its fill notice in finite time.
 * The L1 is reset by ``rst_n`` with the unit, obeys the same 3-cycle minimum, and sends no
   response or fill notice for a request accepted before a core reset.
@@ -247,9 +271,9 @@ element makes no request and retires with ``vrf_wr_be`` and ``vrf_wr_data`` all 
 Latency and throughput
 ======================
 
-On unit-stride loads that hit, the unit sustains one group a cycle, which is one aligned load
-of 64-bit elements a cycle. The latency figures below are measured from cycle 0, the cycle in
-which the event is at the port.
+On unit-stride loads that hit, the unit sustains one group a cycle. With ``LANES`` = 4 that is
+one aligned load of 64-bit elements every two cycles. The latency figures below are measured
+from cycle 0, the cycle in which the event is at the port.
 
 ============================================  ==============================  ===============================================
 Event in cycle 0                              Result                          Condition
@@ -339,9 +363,10 @@ from the same ``clk`` cycle, and a read returns a snapshot no older than 10 ``pc
 
 ``ERR_ORPHAN`` is held on ``pclk`` and set by the first snapshot that follows an orphan
 response, so it reads 1 no later than 10 ``pclk`` cycles after that response. A write of 1
-to bit 16 clears it at once. An orphan response that arrives at least 10 ``pclk`` cycles after
-the clear sets it again. One that arrives in the 10 ``pclk`` cycles before the clear may set it
-again after the clear, and the order of the two is then free.
+to bit 16 clears it at once, unless a snapshot sets it in the same cycle, which wins. An
+orphan response that arrives at least 10 ``pclk`` cycles after the clear sets it again. One
+that arrives in the 10 ``pclk`` cycles before the clear may set it again after the clear, and
+the order of the two is then free.
 
 Resets
 ======

@@ -4,13 +4,13 @@ Bukoba-VLU specification
 
 Bukoba-VLU is the non-blocking vector load unit of one performance core of a GPU-capable
 application processor, which has eight of them. It accepts one decoded vector load per cycle,
-forms up to ``LANES`` element addresses a cycle, groups the elements of each cycle by 64-byte
-line, and probes the L1 data cache once per group. Hit data pass through an extract network
-and a crossbar into a merge buffer that holds one row for each of 64 loads in flight. A group
-that misses parks in a replay queue of 128 entries and is probed again when the cache reports
-the fill, without holding up later loads. Completed loads retire in order to the vector
-register file. A small APB register file on its own clock holds the enables, the watermarks,
-the status and the event counters.
+forms up to ``LANES`` (4 by default) element addresses a cycle, groups the elements of each
+cycle by 64-byte line, and probes the L1 data cache once per group. Hit data pass through an
+extract network and a crossbar into a merge buffer that holds one row for each of 64 loads in
+flight. A group that misses parks in a replay queue of 128 entries and is probed again when
+the cache reports the fill, without holding up later loads. Completed loads retire in order
+to the vector register file. A small APB register file on its own clock holds the enables,
+the watermarks, the status and the event counters.
 
 The block is one flat level, ``vlu``, built on ASAP7 at 800 MHz with 12 ``fakeregfile_64x64``
 macros. Its ports and registers, and the rules that you can observe at them, are specified in
@@ -68,27 +68,35 @@ Request side
 
 Cycle 0 is the dispatch transfer.
 
-=====  =====  ==================  ============================================================
-Cycle  Stage  Unit                Work
-=====  =====  ==================  ============================================================
-0      port   ``vlu_dispatch``    the load enters the two-entry dispatch buffer
-1      D1     ``vlu_dispatch``    a slot (merge-buffer row) is taken in order from a ring of
-                                  64, and vd, width and mask go to the slot table in
-                                  ``vlu_retire``
-2      A1     ``vlu_agen``        lane l forms ``l*stride``, or selects its index for a gather
-3      A2     ``vlu_agen``        each lane adds the pass base, which starts at the base and
-                                  advances by ``LANES*stride`` each pass
-4      C1     ``vlu_coalesce``    the leader and its group are chosen and the group record is
-                                  registered
-5      P1     ``vlu_probe``       a replay wins over the new group, a replay entry is reserved,
-                                  the record is written into it, and the request enters the
-                                  three-entry request queue
-6      port   ``vlu_probe``       the request is on ``l1_req_valid``
-=====  =====  ==================  ============================================================
+=====  ======  ==================  ===========================================================
+Cycle  Stage   Unit                Work
+=====  ======  ==================  ===========================================================
+0      port    ``vlu_dispatch``    the pins are captured straight into a free entry of the
+                                   two-entry dispatch buffer, through its clock gate
+1      D1, A1  ``vlu_dispatch``,   the load at the buffer head takes the next slot
+               ``vlu_agen``        (merge-buffer row) of a ring of 64 and registers vd,
+                                   width, mask and element count for ``vlu_retire`` and
+                                   ``vlu_merge``, and lane l forms ``l*stride`` by shift and
+                                   add, or picks its index for a gather, beside the pass base
+2      A2      ``vlu_agen``        each lane adds the pass base
+3      C1      ``vlu_coalesce``    the lines of every pair of lanes are compared, and the
+                                   results are registered with the pass
+4      C2      ``vlu_coalesce``    the leader and its group are chosen and the group record is
+                                   registered
+5      P1      ``vlu_probe``       unless a replay read lands, the reserved replay entry is
+                                   claimed, the record is written into its macros, and the
+                                   request enters the three-entry request queue
+6      port    ``vlu_probe``       the request is on ``l1_req_valid``
+=====  ======  ==================  ===========================================================
 
-Element e of a load is handled in pass ``p = e / LANES`` by lane ``l = e % LANES``. A pass
-whose elements fall into several lines takes one cycle in C1 for each line, and address
-generation waits for it.
+The merge buffer and the slot table see the allocation in cycle 2. The line compares have a
+stage of their own, so that C2 holds only the leader select and the group multiplexers.
+
+Element e of a load is handled in pass ``p = e / LANES`` by lane ``l = e % LANES``. Address
+generation takes one pass a cycle, and the coalescer holds a pass until its last group has
+left, one group a cycle. A pass with no enabled element costs one cycle in A1 and none in the
+coalescer. The passes after the last enabled element are skipped, and a load with no enabled
+element makes no group.
 
 Response side
 -------------
@@ -100,8 +108,9 @@ Cycle  Stage  Unit                Work
 =====  =====  ==================  ============================================================
 1      R1     ``vlu_extract``     the response register at the north edge holds the response,
                                   the probe FIFO head is paired with it and popped, hit or miss
-                                  goes to the replay queue, and each lane selects its word
-2      R2     ``vlu_xbar``        the extract registers feed the crossbar, which steers each
+                                  goes to the replay queue, and each lane selects its word with
+                                  a one-hot select into its R2 register
+2      R2     ``vlu_xbar``        the R2 registers feed the crossbar, which steers each
                                   element to the bank of its destination
 3      R3     ``vlu_merge``       the crossbar registers beside each bank load the bank write
                                   registers
@@ -110,12 +119,15 @@ Cycle  Stage  Unit                Work
                                   slot's outstanding count is decremented
 5      W      ``vlu_retire``      the slot shows done, and the head slot's row is read from
                                   all 8 banks
-6      W      ``vlu_retire``      the read data enter the three-entry output queue
+6      W      ``vlu_retire``      the read data, with each byte whose enable is clear set to
+                                  zero, enter the three-entry output queue
 7      port   ``vlu_retire``      the load is on ``vrf_wr_valid``
 =====  =====  ==================  ============================================================
 
 The extract metadata (slot, width, and each lane's valid bit, word offset and destination)
-travel with the data from R1, so the probe FIFO entry is free once R1 has used it.
+travel with the data from R1, so the probe FIFO entry is free once R1 has used it. The
+response register samples the pins in every cycle with no clock gate, because its data are
+used only in the next cycle. Each R2 lane and each R3 bank has its own clock gate.
 
 Wakeup side
 -----------
@@ -126,9 +138,9 @@ Cycle 0 is the fill notice at the port.
 Cycle  Stage  Unit                Work
 =====  =====  ==================  ============================================================
 1      Q      ``vlu_replay``      the fill register is compared with every parked entry of both
-                                  banks, ready bits are set, and each bank selects its oldest
-                                  ready entry, whose address the macro captures at the end of
-                                  the cycle
+                                  banks, ready bits are set, each bank selects its oldest ready
+                                  entry, and the bank grant drives the macro read address,
+                                  which is captured at the end of the cycle
 2      Q      ``vlu_replay``      the macros read the record into the request queue
 3      port   ``vlu_probe``       the replayed request is on ``l1_req_valid``
 =====  =====  ==================  ============================================================
@@ -142,39 +154,57 @@ port in cycle 4.
 Address generation and coalescing
 =================================
 
-``vlu_agen`` has ``LANES`` lanes. A1 multiplies the stride by the lane's constant, which
-needs at most one adder per lane, or selects the lane's index. A2 adds the pass base.
-Indices and products are 48 bits wide and each sum is taken modulo 2^48.
+``vlu_agen`` has ``LANES`` lanes. A1 multiplies the stride by the lane's constant with
+shifts and at most one adder per lane, or selects the lane's index. It also forms the pass
+base, which is the base in pass 0 and for a gather, and advances by ``LANES*stride`` each
+pass. A2 adds the pass base. Indices and products are 48 bits wide and each sum is taken
+modulo 2^48.
 
-``vlu_coalesce`` holds one pass of addresses and a pending bit per lane. In each cycle the
-lowest pending lane is the leader, and each pending lane whose line matches the leader's
-line joins its group. The group record is registered with the line, the slot, the width, and
-for each lane a valid bit, the word offset and the destination element.
+``vlu_coalesce`` holds one pass of line addresses, the pairwise compares of C1 and a pending
+bit per lane. In each cycle of C2 the lowest pending lane is the leader, and each pending lane
+whose line matches the leader's line joins its group. The group record is registered with the
+line, the slot, the width, and for each lane a valid bit, the word offset and the destination
+element. Its layout is given in `Record and macros`_.
 
 Probe unit and request queue
 ============================
 
-``vlu_probe`` takes one request a cycle into the request queue. A replay read goes first. A
-new group goes in only while a free replay entry can be reserved for it and the entries in
-use are fewer than ``WMARK.REPLAY``, so every miss can park. The new group takes a free entry
-in the bank with more free entries (bank 0 on a tie), and its record is written into that
-entry's two macros in P1, as the request is sent. The record has landed long before any
-response, which is what lets the park bypass work.
+``vlu_probe`` takes one request a cycle into the request queue. A replay read started in
+cycle t enters the queue in cycle t + 1, and only the new group of that cycle waits. A new
+group goes in only while a replay entry is reserved for it and the entries in use are fewer
+than ``WMARK.REPLAY``, so every miss can park. When two places of the queue are taken and a
+woken group waits from an earlier cycle, the new group also leaves the last place to the
+replay. A replay read is started only while the queue has room for it, counting the read in
+flight.
+
+The reservation is a register. At the end of each cycle it names the lowest free entry of the
+bank with more free entries (bank 0 on a tie), counted over the entries free at the start of
+the cycle less the one claimed in it. An entry freed by a hit is counted from the next cycle.
+In P1 the new group's record is written into the reserved entry's two macros, as the request
+is sent. The record has landed long before any response, which is what lets the park bypass
+work.
 
 The probe FIFO holds the extract metadata and the entry number of each accepted request. It
 has 8 entries, and it also sets the limit of 8 outstanding requests. ``l1_req_valid`` is the
-request queue's head-valid flop, qualified by a term formed from flops only. The request is
-shown while the FIFO holds fewer than 8 entries, or while it holds 8 and R1 pops one in the
-same cycle. A full FIFO can therefore take a push in the cycle that it pops, which is
-required for the depth derived in `Queue depths`_. While a request waits, the FIFO can only
-drain, so a request once shown stays shown until it is accepted.
+request queue's head-valid flop ANDed with the probe credit, which is true while the FIFO
+holds fewer than 8 entries or R1 pops one in the same cycle. The credit is an AND-OR of flops
+(the FIFO count, the response register's valid and the FIFO's own valid), placed between the
+head flop and the pin on purpose, which makes ``l1_req_valid`` the one output that does not
+come straight from a flop. A registered valid cannot see the pop of its own cycle, so it would
+sustain one request a cycle only up to a cache latency of 6. With the credit a full FIFO takes
+a push in the cycle that it pops, and one request a cycle holds up to a latency of 7 (see
+`Queue depths`_). While a request waits, the FIFO can only drain, so a request once shown
+stays shown until it is accepted.
 
 Replay queue
 ============
 
 The replay queue has two banks of 64 entries. Each bank keeps its records in two macros
 (record bits 63:0 and 127:64) and keeps per entry, in flops, a valid bit, the MSHR ID, a
-ready bit and an in-flight bit. Together these give each entry one of four states.
+ready bit and an in-flight bit. Valid means that the entry is in use. It is set when the
+entry is claimed and cleared by a hit. In-flight is set at the claim and at the replay grant,
+and cleared by the response. Together these give each entry one of four states. The models
+of :doc:`replay_protocol` encode the same states with valid meaning parked.
 
 =========  ==============================================================================
 State      Meaning
@@ -187,15 +217,16 @@ ready      its fill notice has come, and it waits for its replay read
 
 A new group's entry goes from free to in flight in P1. In R1 a hit frees the entry, and a
 miss parks it with the MSHR ID at the end of cycle 1. A fill notice moves every parked entry
-with a matching ID to ready, and the park bypass also makes a just-parking entry ready. The
-replay read moves an entry from ready to in flight. A second miss parks it again with the new
-MSHR ID and writes no macro. In-flight entries do not match a fill notice.
+with a matching ID to ready, and the park bypass also makes a just-parking entry ready. A
+fill notice matches only entries that are valid and not in flight. The replay read moves an
+entry from ready to in flight. A second miss parks it again with the new MSHR ID and writes
+no macro.
 
 Each bank has an age matrix of ``64*63/2`` = 2,016 flops that orders its entries by
 allocation. A newly reserved entry becomes the youngest, and a re-parked group keeps its age.
-Each bank selects its oldest ready entry. The banks take turns among those that have a ready
-entry, one replay read a cycle, and a read is started only while the request queue has room
-for it, counting the reads in flight.
+Each bank selects its oldest ready entry, so replays leave each bank in age order. The banks
+take turns among those that have a ready entry, one replay read a cycle, and the turn passes
+to the other bank after each grant. After a core reset bank 0 holds the turn.
 
 The wakeup loop (compare, ready update, select) must close in cycle 1 into the macro's read
 address. An entry is selected when it is ready and every other entry of its bank is either
@@ -208,8 +239,12 @@ Replay protocol findings
 
 The replay protocol and the park, wakeup and replay pipeline are model-checked in Murphi.
 What the models check and leave out, what they found, and the decisions that their writing
-required are kept in :doc:`replay_protocol`. Each counterexample there is also a testbench
-run.
+required are kept in :doc:`replay_protocol`, with each counterexample as a scenario at the
+ports. :doc:`design_review` lists the scenarios, model runs and testbench runs that cover
+each finding. At full size the reservation, age and turn rules are checked by the testbench
+run ``+test=replay_order``. It fills the 128-entry queue with misses on one MSHR ID, wakes it
+at once and then in steps that reverse the age of every pair of entries, and checks the bank
+and age of every replay and every retire.
 
 Merge buffer and retire
 =======================
@@ -223,9 +258,11 @@ At allocation ``vlu_merge`` loads the slot's outstanding count with the number o
 elements. Each group decrements it by its element count at the edge that writes the group.
 The slot is done when the count reaches zero, which is the cycle after the last write edge. A load
 with no enabled element is done at once. ``vlu_retire`` reads the head slot's row from all 8
-banks once that slot is done and the output queue has room, counting the read in flight. It
-then pushes data, byte enables and vd into the output queue and frees the slot. A row is
-not read at the edge at which it is written.
+banks once that slot is done and the queued entries plus the read in flight are fewer than
+3. It then pushes data, byte enables and vd into the output queue. The head starts at slot 0
+after a core reset and moves in ring order. The load keeps its slot until ``retire_done``, a
+flop set in the cycle after its register-file transfer, and dispatch counts it in flight
+until then. A row is not read at the edge at which it is written.
 
 APB unit and crossings
 ======================
@@ -233,7 +270,9 @@ APB unit and crossings
 ``vlu_apb`` holds ``CTRL``, ``WMARK``, ``ERR_ORPHAN`` and the APB state machine on ``pclk``.
 The APB inputs are registered at the pins, the access is decoded from the registered setup
 phase, and the reply comes from flops in the second access cycle. The counters and the
-``STATUS`` levels live on ``clk`` and are fed by one-cycle events from the other units.
+``STATUS`` levels live on ``clk`` and are fed by one-cycle events from the other units, each
+one cycle after its event at the ports. An event counts if ``CNT_EN``, as held on ``clk``, is 1
+in the cycle of the event.
 
 Configuration crosses to ``clk`` by a free-running toggle handshake. The ``pclk`` side copies
 both registers into a held register, flips a request toggle, and holds the copy until the
@@ -281,8 +320,9 @@ clocked through ``vlu_clock_gate``. Other enables are multiplexers. All flops ar
 flops (SDFH, whose output is QN only). There are 16 chains on ``clk`` and one on ``pclk``,
 stitched by location after global placement. No chain mixes clocks or ends on the first stage
 of a synchronizer. The scan ports stand in the RTL with ``scan_out`` tied low and are listed
-as inserted. With about 15,000 flops on ``clk`` (estimate), each ``clk`` chain is about 940
-flops long and takes about 9.4 µs to load at 100 MHz.
+as inserted. The first synthesis has 13,715 flops on ``clk`` and 312 on ``pclk`` at
+``LANES`` = 4, so each ``clk`` chain is about 860 flops long and takes about 8.6 µs to load at
+100 MHz.
 
 Floorplan
 =========
@@ -291,10 +331,10 @@ Outline
 -------
 
 The outline is sized from the first synthesis at 52% utilization, counting the macros as
-used area, with a width to height ratio of 1.6. The estimate of `Sizes and estimates`_ gives
-about 9,300 µm² of cells, and the macros take 2,809 µm².
+used area, with a width to height ratio of 1.6. At ``LANES`` = 4 the synthesized cells take
+9,291 µm², and the macros take 2,809 µm² by their LEF outline.
 
-The core area is (9,300 + 2,809) / 0.52, about 23,290 µm², which at 1.6:1 gives a width W of
+The core area is (9,291 + 2,809) / 0.52, about 23,270 µm², which at 1.6:1 gives a width W of
 about 193 µm and a height H of about 121 µm.
 
 W and H are snapped to the site grid (0.054 µm) and to whole rows (0.27 µm). The outline is
@@ -347,24 +387,26 @@ Signals route on M2 to M7.
 Band densities
 --------------
 
-The densities below take each unit's area from `Sizes and estimates`_ and place it where its
-data flow puts it. They are estimates and come before timing repair, which adds most in the
-north band.
+The densities below take each unit's area from `Flops and cells`_, count every flop as the
+scan flop that replaces it (0.3645 µm² instead of 0.2916 µm²), and place the unit where its
+data flow puts it, with the request queue in the north band and the probe FIFO in the merge
+row. They are estimates and come before timing repair, which adds most in the north band.
 
 ===========  ======================  ===========  ===========  ===============
 Band         Rows (µm²)              Cells (µm²)  Density      With 10% growth
 ===========  ======================  ===========  ===========  ===============
-north        9,900                   4,190        42%          47%
-merge row    3,080                   1,400        45%          50%
-south        6,560                   3,710        57%          62%
+north        9,900                   4,940        50%          55%
+merge row    3,080                   1,580        51%          56%
+south        6,560                   3,960        60%          66%
 ===========  ======================  ===========  ===========  ===============
 
 The south band is the fullest, because it holds the dispatch buffer with its 512-bit index
-copies, the slot table, the eight 48-bit adders of each address stage and the retire queue.
-The north band is kept lighter on purpose, because it carries the 512-bit response fan-out
-and the replay select, which grow most under timing repair. The trial placement's density
-map decides. If it shows the south band above 65%, the merge row moves up by about 5 µm,
-which gives about 47% north and 49% south and keeps all gaps above 14 µm.
+copies, the slot table and the output queue of ``vlu_retire``, and the address lanes. The
+north band is kept lighter on purpose, because it carries the 512-bit response fan-out and
+the replay select, which grow most under timing repair. The trial placement's density map
+decides. If it shows the south band above 65%, which the estimate with growth already
+exceeds, the merge row moves up by about 5 µm. That gives about 55% north and 53% south and
+keeps all gaps above 14 µm.
 
 Power grid
 ==========
@@ -428,8 +470,8 @@ APB (10 ns)                      4 ns      6 ns         5,965 ps       5,935 ps
 
 What remains covers the register's clock-to-output (about 60 to 90 ps for an SDFHx1 at SS)
 or its setup (about 25 ps), the wire to the pin and 5% OCV. At the cache ports that leaves
-about 260 ps of wire and, on ``l1_req_valid``, one gate. This is why no port has logic
-between its pin and its register.
+about 260 ps of wire, and on ``l1_req_valid`` also the AND-OR of the probe credit. This is why
+no other port has logic between its pin and its register.
 
 Internal paths
 --------------
@@ -451,10 +493,25 @@ extract, response register to R2              1,215 - 70 - 25                   
 Record and macros
 -----------------
 
-A group record holds the line (42 bits), the slot (6), the width (1), and for each lane a
-valid bit, the word offset (4) and the destination element (4). That is
-``42 + 6 + 1 + 9 * LANES`` bits, 121 with ``LANES`` = 8, which fits the 128 bits of two
-macros and sets 8 as the largest lane count. Record bits 127:121 are not written.
+A group record holds the line, the slot, the width, and for each lane l a valid bit, the word
+offset and the destination element. It is ``42 + 6 + 1 + 9 * LANES`` bits, 85 at ``LANES`` = 4
+and 121 at ``LANES`` = 8, which fits the 128 bits of two macros and sets 8 as the largest lane
+count. Bits above the record are written 0.
+
+=============================  ==============================================================
+Record bits                    Field
+=============================  ==============================================================
+41:0                           line, ``addr[47:6]``
+47:42                          slot
+48                             1 for 64-bit elements
+49 + l                         lane l valid
+49 + LANES + 4l, 4 bits        lane l word offset ``addr[5:2]``, whose bits 3:1 are the word
+                               of a 64-bit element
+49 + 5*LANES + 4l, 4 bits      lane l destination element
+=============================  ==============================================================
+
+A probe FIFO entry holds the record without its line and the 7-bit entry number, 50 bits at
+``LANES`` = 4, and a request-queue place holds the record, the entry number and a replay bit.
 
 Each macro has 142 inputs besides its clocks (64 write data, 64 write mask, two 6-bit
 addresses and two enables), so the 12 macros have 1,704. Each is 8.36 µm by 28.0 µm, and the
@@ -473,8 +530,8 @@ probe FIFO        8      an entry is held from acceptance (cycle t) to R1 (cycle
 request queue     3      a replay read started in cycle k lands at the end of k + 1 and leaves
                          at the end of k + 2, so its credit is held 3 cycles
 output queue      3      the same, for the retire read and ``vrf_wr_ready``
-slot ring         64     a hit load holds its row about 13 + L cycles, so at one load a cycle
-                         and L = 7 a miss can take about 44 more cycles before dispatch stops
+slot ring         64     a hit load holds its row about 14 + L cycles, so at one load a cycle
+                         and L = 7 a miss can take about 43 more cycles before dispatch stops
 replay queue      128    two groups for each of the 64 loads in flight
 ================  =====  ====================================================================
 
@@ -484,32 +541,40 @@ The credits of the request and output queues count reads in flight, so a drop of
 Flops and cells
 ---------------
 
-The area assumes 0.3645 µm² for each flop (SDFHx1) and about 0.10 µm² for each other cell.
-All figures are estimates for ``LANES`` = 8.
+The first synthesis (run record "First synthesis and the lane count") maps the full RTL with
+the flow's script at three lane counts. It gives 59,484 logic cells (the mapped cells less
+buffers and ties) at ``LANES`` = 4, 64,042 at 6 and 67,820 at 8. At ``LANES`` = 4 it has
+14,027 flops, 60 clock gates and 9,291 µm² of cells.
+
+The split by unit below comes from the same script and RTL at ``LANES`` = 4 with the hierarchy
+kept, which maps about 5% more logic cells (62,300) than the flat run. The areas are as
+mapped, before the flops are swapped for scan flops.
 
 ================  ====================================================  ======  ======  ========
 Unit              Main registers                                        Flops   Cells   Area µm²
 ================  ====================================================  ======  ======  ========
-``vlu_dispatch``  buffer 2 x 631 bits, counters                          1,300   2,000   540
-``vlu_agen``      2 stages x 8 lanes x 48 bits, pass base and step      900     7,500   990
-``vlu_coalesce``  pass addresses 8 x 48 bits, group record              500     2,500   380
-``vlu_probe``     probe FIFO 8 x 86 bits, request queue 3 x 129 bits    1,100   2,400   530
-``vlu_extract``   response register 518 bits, R2 lanes 8 x 64 bits      1,030   6,500   920
-``vlu_xbar``      R3 data 512 bits, word enables, slot, count           600     4,500   610
-``vlu_merge``     bank write registers 8 x 73 bits, counts 64 x 5 bits  1,000   2,100   480
-``vlu_retire``    output queue 3 x 581 bits, slot table 64 x 22 bits    3,150   6,200   1,450
-``vlu_replay``    entry flops 128 x 7, age matrices 2 x 2,016           5,100   17,000  3,050
-``vlu_apb``       registers, 6 counters, snapshot copies                700     1,600   350
-total                                                                   15,380  52,300  9,300
+``vlu_dispatch``  buffer 2 x 631 bits, allocation, counters              1,320   3,500   610
+``vlu_agen``      A1 4 x 48-bit offsets and pass base, A2 4 x 50 bits   460     4,100   530
+``vlu_coalesce``  pass lines 4 x 42 bits and compares, group record     300     1,300   190
+``vlu_probe``     probe FIFO 8 x 50 bits, request queue 3 x 93 bits      700     2,400   390
+``vlu_extract``   response register 518 bits, R2 lanes 4 x 64 bits      800     4,500   690
+``vlu_xbar``      R3 data 512 bits, write enables, slot, count          540     3,300   530
+``vlu_merge``     bank write registers 8 x 73 bits, counts 64 x 5 bits  1,040   4,800   670
+``vlu_retire``    output queue 3 x 581 bits, slot table 64 x 23 bits    3,170   11,200  1,760
+``vlu_replay``    entry flops 128 x 7, age matrices 2 x 2,016           4,970   24,600  3,650
+``vlu_apb``       registers, 6 counters, snapshot copies                760     2,600   420
 ================  ====================================================  ======  ======  ========
 
-The replay select takes about 7,000 cells and the age-matrix update about 4,000, which makes
-the replay queue the largest unit. Each address lane costs about 2,300 cells across address
-generation, coalescing, extraction and the crossbar. The first synthesis sets ``LANES``,
-within 4 to 8, to come nearest the planned 50,000 logic cells. This estimate puts 7 lanes
-nearest, but it is not accurate enough to choose between 7 and 8, so the synthesized count
-decides. The clock tree, timing repair and any hold repair come on top and are counted in
-the run table.
+The specification's size is about 50,000 logic cells, and the first synthesis sets
+``LANES``, within 4 to 8, to come nearest it. Every count is above it, for three reasons.
+Every register carries a synchronous reset (about 14,000 gates on the data registers alone),
+the slot table holds 1,472 flops that the earlier size estimate did not count, and the
+replay queue's age matrices and select need about 5,000 flops and 12,000 cells. The lane
+count moves the size by about 2,100 cells a lane, so ``LANES`` = 4 comes nearest and is the
+top's default. Sustained hit throughput stays at one group a cycle, and an aligned load of
+64-bit elements becomes two groups of four. A gather forms at most four element addresses a
+cycle, half the rate at eight lanes. The clock tree, timing repair and any hold repair come on
+top and are counted in the run table.
 
 Late kit update
 ===============
@@ -520,3 +585,17 @@ applied as an ECO on the frozen database, which keeps the outline, macros and pi
 capacitance lands on the response fan-out and the replay read path, and the cell ban deepens
 the replay select, so the frozen design closes these paths with margin. The ECO has its own
 sign-off configuration with the same limits.
+
+Known weaknesses
+================
+
+These are properties of the RTL as built. The first and the third, for a core reset, break
+rules of :doc:`interface` (Clock-domain crossings) and are open RTL defects.
+
+* A core reset that lands within a flop's setup window of the ``pclk`` edge that copies a
+  snapshot can give one snapshot that mixes old and zero values.
+* The held configuration stays safe across an APB reset only while ``clk`` runs more than
+  about 3 times faster than ``pclk``. It runs 8 times faster.
+* An orphan response in the last few cycles before either reset may go unreported.
+* All eight crossbar banks load their registers on every group, which costs power. The lane
+  match is too deep to meet the setup of a per-bank clock gate ahead of its early clock.

@@ -540,6 +540,31 @@ module vlu_tb;
              totals[3] - excluded[3], totals[4] - excluded[4], totals[5] - excluded[5]);
   endtask
 
+  // Read STATUS once the bench's counts have held for a snapshot period
+  task automatic check_status_settled(string phase);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int loads;
+    int entries;
+    int tries = 0;
+    do begin
+      loads = loads_in_flight;
+      entries = u_l1.in_use();
+      u_apb.wait_cycles(SETTLE_PCLK + 1);
+      tries++;
+    end while ((loads != loads_in_flight || entries != u_l1.in_use()) && tries < 20);
+    u_apb.read(STATUS, value);
+    expected = 32'(entries) << 8 | 32'(loads);
+    if (loads != loads_in_flight || entries != u_l1.in_use())
+      fail($sformatf("%s: loads in flight and replay entries in use never held still", phase));
+    else if (value !== expected)
+      fail($sformatf("%s: STATUS reads %h, expected %h (%0d loads in flight, %0d replay entries in use)", phase,
+                     value, expected, loads, entries));
+    else
+      $display("%s: %s: STATUS reads %h, %0d loads in flight, %0d replay entries in use", test, phase, value,
+               loads, entries);
+  endtask
+
   task automatic counting_off();
     event_totals(frozen);
     counting = 0;
@@ -874,6 +899,17 @@ module vlu_tb;
     check_in_flight(2, "load watermark 2");
     drain(20000);
 
+    // Fill up to a watermark of 12 and read the exact count
+    set_wmark(12, 128);
+    u_vrf.force_low = 1;
+    u_dispatch.limit = 60;
+    clocks(150);
+    check_status_settled("load watermark 12");
+    if (loads_in_flight != 12)
+      fail($sformatf("%0d loads in flight with 20 offered and the watermark at 12", loads_in_flight));
+    u_vrf.force_low = 0;
+    drain(20000);
+
     // Replay watermark
     set_wmark(64, 4);
     cache(1, 7, 100, 0, 0, 300, 400, 0);
@@ -963,6 +999,142 @@ module vlu_tb;
     check_counters(0);
   endtask
 
+  // Replay order run. YOUNG_MSHR reuses ROUND_MSHR after its fill notice.
+  localparam int SLOTS = 128;
+  localparam int STEPS = 7;
+  localparam int ROUND_MSHR = 11;
+  localparam int STEP_MSHR [STEPS] = '{3, 12, 5, 10, 6, 9, 14};
+  localparam int YOUNG_MSHR = 11;
+  localparam int OLD_MSHR = 0;
+  localparam int YOUNG_STEP = 5;
+
+  // Bank 0 wakes the entries with bit s clear in steps 0 to 5. Bank 1 wakes every fourth
+  // entry in step 0 and then follows bank 0 one step behind, so the banks differ in
+  // size at steps 0 and 6. Waking on each address bit in turn reverses the age of
+  // every pair of entries at some step.
+  function automatic bit step_wakes(int step, int bank, int entry);
+    if (bank == 0)
+      return step < 6 && !entry[step];
+    if (step == 0)
+      return entry % 4 == 0;
+    return !entry[step - 1];
+  endfunction
+
+  // Name the MSHR of the next step that wakes the entry, else one of the last two
+  function automatic int claim_mshr(int step, int bank, int entry);
+    for (int s = step + 1; s < STEPS; s++)
+      if (step_wakes(s, bank, entry))
+        return STEP_MSHR[s];
+    return step >= YOUNG_STEP ? YOUNG_MSHR : OLD_MSHR;
+  endfunction
+
+  // Release the next loads of the case set, which must hold exactly count groups
+  task automatic release_groups(int count);
+    int total = 0;
+    int next = u_dispatch.limit;
+    while (total < count && next < u_dispatch.load_count) begin
+      total += u_dispatch.field_groups(next);
+      next++;
+    end
+    if (total != count)
+      fail($sformatf("case set replay_order has no load boundary %0d groups after load %0d", count,
+                     u_dispatch.limit));
+    u_dispatch.limit = next;
+  endtask
+
+  task automatic wait_parked(int count);
+    int start = cycle;
+    while (u_l1.parked_total < count && cycle - start < 4000)
+      @(posedge clk);
+    if (u_l1.parked_total != count)
+      fail($sformatf("%0d groups parked, expected %0d", u_l1.parked_total, count));
+  endtask
+
+  task automatic send_order_fill(int mshr);
+    u_l1.order_fill = mshr;
+    clocks(2);
+    if (u_l1.order_fill >= 0)
+      fail($sformatf("fill notice for MSHR %0d not sent", mshr));
+  endtask
+
+  // Wait until every woken group has replayed and hit
+  task automatic wait_replays();
+    int start = cycle;
+    while (!u_l1.order_settled() && cycle - start < 4000)
+      @(posedge clk);
+    if (!u_l1.order_settled())
+      fail($sformatf("%0d of %0d woken groups replayed, not all of them hit", u_l1.order_selects, u_l1.order_woken));
+  endtask
+
+  task automatic run_replay_order();
+    int woken;
+    int mismatches = 0;
+    bring_up();
+    cache(1, 7, 0, 0, 0, 1, 1, 0);
+    cache_ready(1, 85, 0, 1, 1);
+    vrf_ready(1, 85, 0, 1, 1);
+    use_set("replay_order");
+    u_dispatch.limit = 0;
+    u_l1.order_start();
+
+    // Fill the queue with misses on one MSHR
+    for (int s = 0; s < SLOTS; s++)
+      u_l1.slot_plan[s] = ROUND_MSHR;
+    release_groups(SLOTS);
+    wait_parked(SLOTS);
+    if (loads_in_flight < 8)
+      fail($sformatf("%0d loads hold the full queue, expected at least 8", loads_in_flight));
+    check_status_settled("full queue on one MSHR");
+
+    // Wake it at once and expect the replays in probe order
+    send_order_fill(ROUND_MSHR);
+    wait_replays();
+    for (int k = 0; k < SLOTS; k++)
+      if (k >= u_l1.replay_lines.size() || u_l1.replay_lines[k] !== u_l1.probe_lines[k])
+        mismatches++;
+    if (mismatches != 0)
+      fail($sformatf("%0d of %0d replays out of probe order", mismatches, SLOTS));
+    $display("%s: %0d replays in probe order, %0d turns checked", test, u_l1.replay_lines.size(),
+             u_l1.turn_checks);
+
+    // Fill it again for the steps of the second round
+    for (int s = 0; s < SLOTS; s++)
+      u_l1.slot_plan[s] = claim_mshr(-1, s / 64, s % 64);
+    release_groups(SLOTS);
+    wait_parked(SLOTS);
+    check_status_settled("second round, full queue");
+
+    // Wake one set per step and refill the entries it frees
+    for (int step = 0; step < STEPS; step++) begin
+      woken = 0;
+      for (int s = 0; s < SLOTS; s++)
+        woken += int'(step_wakes(step, s / 64, s % 64));
+      send_order_fill(STEP_MSHR[step]);
+      wait_replays();
+      $display("%s: step %0d woke %0d groups, %0d replays so far, %0d turns checked, %0d open, %0d skips", test,
+               step, woken, u_l1.order_selects, u_l1.turn_checks, u_l1.open_turns, u_l1.skips);
+      check_status_settled($sformatf("step %0d replayed", step));
+      for (int s = 0; s < SLOTS; s++)
+        u_l1.slot_plan[s] = claim_mshr(step, s / 64, s % 64);
+      release_groups(woken);
+      wait_parked(SLOTS);
+    end
+
+    // Wake the younger groups behind a held port, then the older ones, which must go first
+    u_l1.force_low = 1;
+    clocks(u_l1.FROZEN_CYCLES + 2);
+    send_order_fill(YOUNG_MSHR);
+    clocks(20);
+    send_order_fill(OLD_MSHR);
+    clocks(20);
+    u_l1.force_low = 0;
+    wait_replays();
+    $display("%s: %0d replays checked, %0d turns checked, %0d open, %0d skips", test, u_l1.order_selects,
+             u_l1.turn_checks, u_l1.open_turns, u_l1.skips);
+    drain(20000);
+    check_counters(0);
+  endtask
+
   // Watchdog
   initial begin
     #100us;
@@ -986,6 +1158,7 @@ module vlu_tb;
       "apb_reset": run_apb_reset();
       "apb_regs": run_apb_regs();
       "random": run_random();
+      "replay_order": run_replay_order();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish();

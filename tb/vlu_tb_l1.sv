@@ -15,6 +15,19 @@ module vlu_tb_l1 (
   localparam int MAX_GROUPS = 4096;
   localparam int MAX_LOADS = 512;
   localparam int OUTSTANDING_LIMIT = 8;
+  localparam int BANK_ENTRIES = 64;
+  localparam int SLOTS = 2 * BANK_ENTRIES;
+  localparam int QUEUE_ENTRIES = 3;
+  localparam int FROZEN_CYCLES = 8;
+  localparam int NEVER = 32'h7FFF_FFFF;
+
+  // Replay-queue entry states
+  localparam int FREE = 0;
+  localparam int PROBING = 1;
+  localparam int PARKED = 2;
+  localparam int WOKEN = 3;
+  localparam int READY = 4;
+  localparam int REPLAYING = 5;
 
   typedef struct packed {
     logic [41:0] line;
@@ -81,6 +94,29 @@ module vlu_tb_l1 (
   int hit_cycles [$];
   realtime hit_times [$];
   int last_due = 0;
+
+  // Replay queue as the reservation, age and turn rules place it. A slot is
+  // bank * 64 + entry. A woken entry counts as ready from select number slot_after.
+  bit order_mode = 0;
+  int slot_state [SLOTS];
+  logic [41:0] slot_line [SLOTS];
+  int slot_age [SLOTS];
+  int slot_mshr [SLOTS];
+  int slot_after [SLOTS];
+  int slot_plan [SLOTS];
+  int slot_of [logic [41:0]];
+  logic [41:0] probe_lines [$];
+  logic [41:0] replay_lines [$];
+  int order_age = 0;
+  int order_selects = 0;
+  int order_woken = 0;
+  int order_fill = -1;
+  int last_order_fill = -1000;
+  int low_cycles = 0;
+  int turn = 0;
+  int turn_checks = 0;
+  int open_turns = 0;
+  int skips = 0;
 
   // Event counts since the last core reset
   int accepted = 0;
@@ -258,6 +294,154 @@ module vlu_tb_l1 (
     return ready && !force_low;
   endfunction
 
+  // Start the order run from a core reset with no replay since
+  function automatic void order_start();
+    order_mode = 1;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_state[s] = FREE;
+      slot_plan[s] = 0;
+    end
+    slot_of.delete();
+    probe_lines.delete();
+    replay_lines.delete();
+    order_age = 0;
+    order_selects = 0;
+    order_woken = 0;
+    turn = 0;
+  endfunction
+
+  function automatic int slot_count(int bank, int state);
+    int count = 0;
+    for (int e = 0; e < BANK_ENTRIES; e++)
+      count += int'(slot_state[bank * BANK_ENTRIES + e] == state);
+    return count;
+  endfunction
+
+  function automatic bit order_settled();
+    return order_selects == order_woken && slot_count(0, REPLAYING) + slot_count(1, REPLAYING) == 0;
+  endfunction
+
+  // Place a new probe in the lowest free entry of the bank with more free entries
+  function automatic void order_claim(int cycle, logic [41:0] line);
+    int bank = slot_count(1, FREE) > slot_count(0, FREE) ? 1 : 0;
+    int slot = -1;
+    for (int e = BANK_ENTRIES - 1; e >= 0; e--)
+      if (slot_state[bank * BANK_ENTRIES + e] == FREE)
+        slot = bank * BANK_ENTRIES + e;
+    if (slot < 0) begin
+      fail(cycle, $sformatf("new probe for line %h with every entry in use", line));
+      return;
+    end
+    slot_state[slot] = PROBING;
+    slot_line[slot] = line;
+    slot_age[slot] = order_age++;
+    slot_of[line] = slot;
+    probe_lines.push_back(line);
+  endfunction
+
+  // Park a missed new probe on the MSHR planned for its entry
+  function automatic int order_park(int cycle, logic [41:0] line);
+    int slot = slot_of.exists(line) ? slot_of[line] : -1;
+    int m;
+    if (slot < 0 || slot_state[slot] != PROBING) begin
+      fail(cycle, $sformatf("miss for line %h, which has no probing entry", line));
+      return 0;
+    end
+    m = slot_plan[slot];
+    if (!mshr_busy[m]) begin
+      mshr_busy[m] = 1;
+      mshr_line[m] = line;
+      mshr_first[m] = cycle;
+      mshr_due[m] = NEVER;
+    end
+    slot_state[slot] = PARKED;
+    slot_mshr[slot] = m;
+    return m;
+  endfunction
+
+  // Wake the entries parked on m. Replays already selected are the ones accepted
+  // so far, plus a full request queue while l1_req_ready has been held low.
+  function automatic void order_wake(int cycle, int m);
+    int after = order_selects + QUEUE_ENTRIES < order_woken ? order_selects + QUEUE_ENTRIES : order_woken;
+    int count = 0;
+    if (!mshr_busy[m] || mshr_first[m] > cycle)
+      fail(cycle, $sformatf("fill notice for MSHR %0d before any miss naming it", m));
+    if (order_selects != order_woken && (low_cycles < FROZEN_CYCLES || cycle - last_order_fill < FROZEN_CYCLES))
+      fail(cycle, $sformatf("fill notice for MSHR %0d sent while replays were under way", m));
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_state[s] == PARKED && slot_mshr[s] == m) begin
+        slot_state[s] = WOKEN;
+        slot_after[s] = after;
+        if (eligible.exists(slot_line[s]))
+          eligible[slot_line[s]]++;
+        else
+          eligible[slot_line[s]] = 1;
+        count++;
+      end
+    if (count != mshr_parked[m])
+      fail(cycle, $sformatf("fill notice for MSHR %0d wakes %0d entries, %0d groups parked on it", m, count,
+                            mshr_parked[m]));
+    order_woken += count;
+    eligible_total += count;
+    parked_total -= mshr_parked[m];
+    mshr_parked[m] = 0;
+    mshr_busy[m] = 0;
+    last_order_fill = cycle;
+    l1_fill_valid = 1;
+    l1_fill_mshr = 4'(m);
+    fills++;
+  endfunction
+
+  // Check a replay against the oldest ready entry of each bank and the turn. After a
+  // select in a bank whose turn it was not, the rules leave the next turn open.
+  function automatic void order_replay(int cycle, logic [41:0] line);
+    int slot = slot_of.exists(line) ? slot_of[line] : -1;
+    int oldest [2] = '{-1, -1};
+    int bank;
+    int other;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_state[s] == WOKEN && slot_after[s] <= order_selects)
+        slot_state[s] = READY;
+      if (slot_state[s] == READY && (oldest[s / BANK_ENTRIES] < 0 || slot_age[s] < slot_age[oldest[s / BANK_ENTRIES]]))
+        oldest[s / BANK_ENTRIES] = s;
+    end
+    order_selects++;
+    replay_lines.push_back(line);
+    if (slot < 0 || slot_state[slot] != READY) begin
+      fail(cycle, $sformatf("replay of line %h, which has no ready entry", line));
+      return;
+    end
+    bank = slot / BANK_ENTRIES;
+    other = 1 - bank;
+    slot_state[slot] = REPLAYING;
+    if (slot != oldest[bank])
+      fail(cycle, $sformatf("replay %0d from bank %0d entry %0d, the oldest ready entry there is %0d", order_selects,
+                            bank, slot % BANK_ENTRIES, oldest[bank] % BANK_ENTRIES));
+    if (oldest[other] >= 0) begin
+      if (turn == other)
+        fail(cycle, $sformatf("replay %0d from bank %0d while bank %0d held the turn with a ready entry",
+                              order_selects, bank, other));
+      else if (turn < 0)
+        open_turns++;
+      else
+        turn_checks++;
+      turn = other;
+    end else begin
+      skips++;
+      turn = turn == bank ? other : -1;
+    end
+  endfunction
+
+  function automatic void order_free(int cycle, logic [41:0] line);
+    int slot = slot_of.exists(line) ? slot_of[line] : -1;
+    if (slot < 0 || slot_state[slot] != REPLAYING) begin
+      fail(cycle, $sformatf("hit for replayed line %h, which has no replaying entry", line));
+      return;
+    end
+    slot_state[slot] = FREE;
+    slot_of.delete(line);
+  endfunction
+
   // Answer the oldest request, deciding hit or miss now
   function automatic int respond(int cycle);
     request_t request = requests.pop_front();
@@ -266,8 +450,18 @@ module vlu_tb_l1 (
     int load;
     bit miss = 0;
 
+    // Name the planned MSHR for a new probe of the order run, and hit every replay
+    if (order_mode) begin
+      m = -1;
+      if (request.replay) begin
+        order_free(cycle, request.line);
+      end else begin
+        m = order_park(cycle, request.line);
+        miss = 1;
+      end
+
     // Name a pending MSHR only before its fill notice
-    if (m >= 0) begin
+    end else if (m >= 0) begin
       miss = 1;
       if (!mshr_busy[m])
         fail(cycle, $sformatf("model named MSHR %0d in a miss after its fill notice", m));
@@ -321,6 +515,12 @@ module vlu_tb_l1 (
   function automatic void send_fill(int cycle, int allocated);
     int m = -1;
     wake_t wake;
+    if (order_fill >= 0) begin
+      order_wake(cycle, order_fill);
+      order_fill = -1;
+      return;
+    end
+
     for (int k = 0; k < 16; k++)
       if (mshr_busy[k] && mshr_due[k] <= cycle && (m < 0 || mshr_due[k] < mshr_due[m]))
         m = k;
@@ -383,6 +583,7 @@ module vlu_tb_l1 (
     end
 
     l1_req_ready = ready_policy();
+    low_cycles = l1_req_ready ? 0 : low_cycles + 1;
     if (orphan_request && requests.size() == 0) begin
       l1_req_ready = 0;
       l1_rsp_valid = 1;
@@ -480,6 +681,8 @@ module vlu_tb_l1 (
       request.replay = 0;
       load = int'(expected_groups[0].load);
       expected_groups.pop_front();
+      if (order_mode)
+        order_claim(cycle, l1_req_line);
       if (in_use() + 1 > cap_replay && !(eligible.exists(l1_req_line) && eligible[l1_req_line] > 0))
         fail(cycle, $sformatf("new probe sent with %0d replay entries in use, watermark %0d", in_use(), cap_replay));
     end else if (eligible.exists(l1_req_line) && eligible[l1_req_line] > 0) begin
@@ -488,6 +691,8 @@ module vlu_tb_l1 (
       eligible[l1_req_line]--;
       eligible_total--;
       replays++;
+      if (order_mode)
+        order_replay(cycle, l1_req_line);
     end else begin
       if (expected_groups.size() > 0)
         fail(cycle, $sformatf("request for line %h, expected line %h of load %0d", l1_req_line,

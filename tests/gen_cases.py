@@ -170,6 +170,41 @@ def stream_set(rng):
     return loads
 
 
+# Each enabled element has a line of its own, so a load makes one group per element
+# at any LANES. Loads are 64 KiB apart, so no line repeats in the set.
+def replay_order_load(rng, number, groups, ew64):
+    size = 8 if ew64 else 4
+    count = 8 if ew64 else 16
+    stride = rng.choice([65, -65, 66, -66]) * 64
+    base = 0x0000_5000_0000 + number * 0x10000 + rng.randrange(64 // size) * size
+    if stride < 0:
+        base -= (count - 1) * stride
+    mask = 0
+    for element in rng.sample(range(count), groups):
+        mask |= 1 << element
+    if ew64:
+        mask |= rng.getrandbits(8) << 8
+    return Load(base, stride, ew64, False, mask, rng.randrange(32), rng.getrandbits(512))
+
+
+# The first round is 8 full loads. The second round fills the queue and then refills
+# what each of its seven steps frees, all within the 64 loads in flight.
+REPLAY_ROUNDS = [128, 48, 64, 64, 64, 64, 64, 32]
+
+
+def replay_order_set(rng):
+    loads = [replay_order_load(rng, number, 16, False) for number in range(8)]
+    for groups in REPLAY_ROUNDS:
+        while groups > 0:
+            ew64 = rng.random() < 0.3
+            take = min(groups, 8 if ew64 else rng.randrange(9, 17))
+            loads.append(replay_order_load(rng, len(loads), take, ew64))
+            groups -= take
+    if len(loads) - 8 > 60:
+        raise SystemExit(f"gen_cases: replay_order: {len(loads) - 8} loads in the second round")
+    return loads
+
+
 # A load record holds, from the top, the index vector, base, stride, mask, the group
 # counts for 4 to 8 lanes (8 bits each, 4 lanes lowest), vd and the flags.
 def write_set(name, loads):
@@ -286,6 +321,7 @@ def main():
     write_set("apb_reset", pool_set(random.Random(8), 240, 32))
     write_set("traffic", pool_set(random.Random(9), 240, 16))
     write_set("random", pool_set(random.Random(10), 400, 40, 0.3))
+    write_set("replay_order", replay_order_set(random.Random(13)))
     apb_script()
 
 
