@@ -232,7 +232,10 @@ The wakeup loop (compare, ready update, select) must close in cycle 1 into the m
 address. An entry is selected when it is ready and every other entry of its bank is either
 not ready or younger, a 63-term AND for each entry that maps well onto four-input AOI and OAI
 cells. The late kit update bans those cells, which deepens this path, so the frozen design
-must close it with margin (see `Internal paths`_).
+must close it with margin (see `Internal paths`_). The fill notice is registered four times,
+once for each half of each bank, so that each copy feeds the compares of 32 entries. A single
+register fed all 128 compares through two levels of large buffers, about 250 ps of the loop
+in the first placement.
 
 Replay protocol findings
 ------------------------

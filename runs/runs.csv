@@ -2,3 +2,7 @@ run,commit,stage,lanes,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,logic_cells,r
 r01,8ff67a8,synthesis,4,,,,,,12043,59484,r01_first_synthesis.rst
 r01,8ff67a8,synthesis,6,,,,,,12786,64042,r01_first_synthesis.rst
 r01,8ff67a8,synthesis,8,,,,,,13426,67820,r01_first_synthesis.rst
+r02,pre-8ff67a8,placement,8,-0.4071,-83.760,0.0212,,,15589,,place_first.rst
+r03,8ff67a8,placement,4,-0.3541,-38.488,0.0237,,,13393,,place_timing.rst
+r04,8ff67a8,placement + repair_timing,4,-0.0173,-0.043,,,,,,place_timing.rst
+r05,this commit,placement,4,0.0057,0.000,0.0234,,,13100,57750,place_timing.rst

@@ -1,0 +1,50 @@
+# ASAP7 views for OpenROAD
+
+source flow/settings/common.tcl
+set_thread_count $threads
+
+# Print the time since the stage started
+set stage_start [clock seconds]
+proc report_step {step} {
+    puts [format "Finished %s at %d s" $step [expr {[clock seconds] - $::stage_start}]]
+}
+
+# Return the Liberty files of one corner and flavour
+proc cell_libraries {corner vt} {
+    global lib_dir
+    set flavour [dict get {L LVT SL SLVT R RVT} $vt]
+    set files {}
+    foreach group {AO OA SIMPLE INVBUF SEQ} {
+        lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]
+    }
+    return [lsort $files]
+}
+
+# Read the technology, cells and macro
+suppress_message ODB 394
+read_lef $tech_lef
+foreach vt [list $main_vt $fast_vt R] {
+    read_lef [glob $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_*.lef]
+}
+read_lef $macro_lef
+
+# Read the cells first, so that the session's units are the cells' ps and fF
+suppress_message STA 1212
+foreach vt [list $main_vt $fast_vt] {
+    foreach file [cell_libraries $timing_corner $vt] {
+        read_liberty $file
+    }
+}
+read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${timing_corner}_nldm_*.lib.gz]
+read_liberty $macro_lib
+
+
+# Bar cells and set wire parasitics once a design is loaded. M8 and M9 get the extraction
+# rules' resistance, which the platform leaves out.
+proc setup_design {} {
+    global dont_use platform_dir
+    set_dont_use $dont_use
+    source $platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}

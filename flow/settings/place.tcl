@@ -1,0 +1,27 @@
+# Placement settings
+
+set sdc_file constraints/vlu_func.sdc
+
+# Routing layers, which the placer's congestion estimate and the wire parasitics follow
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set power_only_layers {M8 M9}
+
+# Global placement
+set place_density 0.62
+
+# Reweight nets by slack once, at an overflow of 0.64. Each reweight runs a full repair and
+# rebuffers every net, several minutes at this size, so the stock six would not fit a CI run.
+# The repairs are kept, which also rebuilds the buffer chains that ABC leaves on wide fanouts.
+set timing_reweight_overflow {64}
+
+# Scan enable tree, one buffer for each square bin of the core
+set scan_enable_bin 8.0
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# Repair
+set tie_separation 5.0
+
+# Setup repair after placement: the worst endpoints first, a fifth of the failing ones in all
+set repair_tns_percent 20
+set repair_max_passes 100
