@@ -179,7 +179,10 @@ the head-valid flop of the request queue ANDed with a probe credit formed from f
 no input port is in its path. Once ``l1_req_valid`` is high, it and the line hold until the
 cache accepts the request with ``l1_req_ready``. Requests can be accepted in consecutive
 cycles. A request that replays a parked group goes ahead of any new request that has not yet
-entered the request queue. The request queue holds three requests, so while ``l1_req_ready``
+entered the request queue. To keep that order without waiting for the wakeup compare, a new
+request does not take the last free place of the queue in a cycle in which a woken group is
+waiting or a fill notice, registered in the cycle before, is being compared, even if that
+notice wakes nothing. The request queue holds three requests, so while ``l1_req_ready``
 is low at most three requests wait in it, in the order in which they will be sent.
 
 A request is outstanding from the cycle in which it is accepted through the cycle in which

@@ -94,7 +94,8 @@ module vlu_probe #(
   assign claim_entry  = reserve_entry;
 
   // Send a new group only in a cycle with no replay data and with a replay entry reserved
-  // With two queue entries taken, a new group also yields the last place to a waiting replay.
+  // With two queue entries taken, a new group also yields the last place to a replay that
+  // waits or may be woken in this cycle.
   assign watermark_room = replay_occupancy < cfg_wmark_replay;
   assign queue_room     = ~queue_valid[2] & ~(queue_valid[1] & replay_waiting);
   assign new_probe      = group_valid & ~replay_valid & queue_room & cfg_valid & reserve_valid & watermark_room;

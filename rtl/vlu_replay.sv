@@ -289,8 +289,10 @@ module vlu_replay (
   assign replay_entry  = {read_bank, read_index};
   assign replay_record = read_bank ? {bank_rdata_hi[1], bank_rdata_lo[1]} : {bank_rdata_hi[0], bank_rdata_lo[0]};
 
-  // Tell the probe unit that a woken group waits from an earlier cycle
-  assign replay_waiting = |any_waiting;
+  // Tell the probe unit that a woken group may wait, from an earlier cycle or from this
+  // cycle's compare. The registered fill notice stands in for the compare, which would put
+  // the wakeup loop into the new-probe path.
+  assign replay_waiting = (|any_waiting) | fill_valid;
 
   // Reserve a free entry in the bank with more free entries, bank 0 on a tie
   // Entries freed by this cycle's hit count from the next cycle on, like the candidates.

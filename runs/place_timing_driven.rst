@@ -53,8 +53,9 @@ The worst path is 1,531 ps against 1,179 ps required, with 14 logic levels and
 two buffers after the fan-out tree. From the fan-out tree's 304 ps, the XOR
 compare and its first reductions reach 517 ps, a NAND2 with a buffer to
 fourteen loads 749 ps, four OR levels 1,010 ps, and the last six cells 1,531 ps,
-where an OR4 drives 24 fF in 204 ps. Sizing can take perhaps a third of the
-miss, so the loop needs a shorter structure in the RTL. The
+where an OR4 drives 24 fF in 204 ps. Setup repair on the first of these
+databases left -17.3 ps, as the record "Placed timing at LANES = 4" (run r04)
+shows. The
 ``l1_req_ready`` paths cross the request queue's ready logic to the request
 register and the output port, 14 to 20 ps over the 440 ps left inside the
 block.

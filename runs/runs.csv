@@ -5,4 +5,5 @@ r01,8ff67a8,synthesis,8,,,,,,13426,67820,r01_first_synthesis.rst
 r02,pre-8ff67a8,placement,8,-0.4071,-83.760,0.0212,,,15589,,place_first.rst
 r03,8ff67a8,placement,4,-0.3541,-38.488,0.0237,,,13393,,place_timing.rst
 r04,8ff67a8,placement + repair_timing,4,-0.0173,-0.043,,,,,,place_timing.rst
-r05,this commit,placement,4,0.0057,0.000,0.0234,,,13100,57750,place_timing.rst
+r05,3e11db1,placement,4,0.0057,0.000,0.0234,,,13100,57750,place_timing.rst
+r06,3e11db1,global route probe,4,,,,34,,,,route_probe.rst

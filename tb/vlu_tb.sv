@@ -173,6 +173,10 @@ module vlu_tb;
   bit stall_allowed = 0;
   int lanes = 8;
   int hits_base = 0;
+  int request_delay = -1;
+  int script_release [$];
+  int script_dispatched [$];
+  typedef int list_t [$];
 
   // Counter shadows and the events left out while counting was off
   int excluded [6];
@@ -235,6 +239,7 @@ module vlu_tb;
       reset_entry = core_in_reset && core_judged && reset_cycles == 0;
       #(period_ns * 0.25);
       u_l1.drive(cycle, core_in_reset, reset_entry);
+      release_scripted();
       u_dispatch.drive();
       u_vrf.drive(cycle);
       #(period_ns * 0.5);
@@ -300,6 +305,8 @@ module vlu_tb;
       loads_accepted++;
       loads_in_flight++;
       u_vrf.expect_load(accepted, u_dispatch.field_vd(accepted));
+      if (u_l1.scripted)
+        script_dispatched.push_back(cycle - u_l1.script_base);
       if (!u_l1.calibrating)
         u_l1.expect_load(accepted, u_dispatch.field_groups(accepted), first_group[accepted], cycle);
       last_accept_cycle = cycle;
@@ -308,6 +315,8 @@ module vlu_tb;
 
     // Cache request port
     void'(u_l1.sample(cycle, 0));
+    if (u_l1.calibrating && probes_before == 0 && u_l1.accepted == 1)
+      request_delay = cycle - last_accept_cycle;
     if (u_l1.accepted != probes_before || l1_rsp_valid)
       last_progress = cycle;
 
@@ -356,6 +365,13 @@ module vlu_tb;
     if (!stall_allowed && cycle - last_progress > STALL_LIMIT && !idle()) begin
       fail($sformatf("no progress for %0d cycles", STALL_LIMIT));
       finish();
+    end
+  endfunction
+
+  function automatic void release_scripted();
+    if (script_release.size() > 0 && script_release[0] == cycle) begin
+      void'(script_release.pop_front());
+      u_dispatch.limit++;
     end
   endfunction
 
@@ -592,6 +608,127 @@ module vlu_tb;
       $display("%s: %s: up to %0d loads in flight", test, phase, max_in_flight);
   endfunction
 
+  // Name the scripted load that owns a line, A for the first
+  function automatic string script_name(int first, int count, logic [41:0] line);
+    for (int j = 0; j < count; j++)
+      if (u_l1.lines[first_group[first + j]][41:0] == line)
+        return string'(8'(65 + j));
+    return "?";
+  endfunction
+
+  // Run a scenario from the replay protocol cycle by cycle, from an idle unit. Each
+  // load makes one group, whose new probe enters the request queue in its queued
+  // cycle. Responses come one cycle after acceptance, and the accepted requests must
+  // match the expected cycles and loads exactly.
+  task automatic run_scenario(string name, list_t queued, list_t low, list_t outcomes, list_t fill_cycles,
+                              list_t fill_mshrs, list_t accept_cycles, list_t accept_loads);
+    int first = u_dispatch.next_load;
+    int base;
+    int planned;
+    int count = queued.size();
+    string got = "";
+    string want = "";
+    bit match;
+
+    // Start with every replay entry free and the port idle
+    u_dispatch.limit = first;
+    drain(2000);
+    if (request_delay < 1 || first + count > u_dispatch.load_count) begin
+      fail($sformatf("%s: dispatch-to-request delay %0d, %0d loads left", name, request_delay,
+                     u_dispatch.load_count - first));
+      return;
+    end
+    cache(1, 1, 0, 0, 0, 1, 1, 0);
+    u_dispatch.valid_percent = 100;
+
+    // Place cycle 0 so that the first load is dispatched four cycles from now
+    base = cycle + 4 + request_delay - 1 - queued[0];
+    u_l1.script_base = base;
+    u_l1.script_low.delete();
+    foreach (low[k])
+      u_l1.script_low[low[k]] = 1;
+    u_l1.script_fill.delete();
+    foreach (fill_cycles[k])
+      u_l1.script_fill[fill_cycles[k]] = fill_mshrs[k];
+    u_l1.script_outcome = outcomes;
+    for (int m = 0; m < 16; m++)
+      u_l1.script_filled[m] = 0;
+    u_l1.script_parked.delete();
+    u_l1.script_cycles.delete();
+    u_l1.script_lines.delete();
+    u_l1.script_held.delete();
+    script_dispatched.delete();
+    script_release.delete();
+    foreach (queued[k])
+      script_release.push_back(base + queued[k] + 1 - request_delay);
+    u_l1.scripted = 1;
+
+    // Wait for the acceptances and the retirement of every load
+    while (u_l1.script_cycles.size() < accept_cycles.size() && cycle < base + accept_cycles[$] + 20)
+      @(posedge clk);
+    drain(400);
+    u_l1.scripted = 0;
+
+    // Check each dispatch cycle, then the accepted requests
+    foreach (queued[k]) begin
+      planned = queued[k] + 1 - request_delay;
+      if (k >= script_dispatched.size() || script_dispatched[k] != planned)
+        fail($sformatf("%s: load %s dispatched in cycle %0d, planned %0d", name, string'(8'(65 + k)),
+                       k < script_dispatched.size() ? script_dispatched[k] : -1, planned));
+    end
+    foreach (u_l1.script_cycles[k])
+      got = {got, $sformatf(" %s@%0d", script_name(first, count, u_l1.script_lines[k]), u_l1.script_cycles[k])};
+    foreach (accept_cycles[k])
+      want = {want, $sformatf(" %s@%0d", string'(8'(65 + accept_loads[k])), accept_cycles[k])};
+    match = got == want;
+    if (!match)
+      fail($sformatf("%s: requests accepted%s, expected%s", name, got, want));
+    else
+      $display("%s: %s: requests accepted%s as expected", test, name, got);
+    if (u_dispatch.next_load != first + count || u_vrf.pending_load.size() != 0)
+      fail($sformatf("%s: %0d of %0d loads dispatched, %0d not retired", name, u_dispatch.next_load - first, count,
+                     u_vrf.pending_load.size()));
+  endtask
+
+  // Count the cycles from a fill notice to a request at the port, leaving out the
+  // cycles in which the port held the queue head
+  function automatic int counted_latency(int fill_cycle, int port_cycle);
+    int held = 0;
+    foreach (u_l1.script_held[k])
+      held += int'(u_l1.script_held[k] >= fill_cycle && u_l1.script_held[k] < port_cycle);
+    return port_cycle - fill_cycle - held;
+  endfunction
+
+  // Replay credit counts the read in flight (T4), and a new probe's credit counts a
+  // replay selected in the same cycle (T5). The port is held low long enough for an
+  // overflowing read to land in a full queue. T5 runs twice: A woken by the compare as
+  // tabulated, then by the park bypass, which makes A ready a cycle before its select.
+  task automatic run_credit_scenarios();
+    use_set("isolated");
+    run_scenario("T5 new probe credit", '{1, 3, 4, 5}, '{1, 3, 4, 5, 6, 7, 8, 9, 10, 11}, '{6}, '{4}, '{6},
+                 '{2, 12, 13, 14, 15}, '{0, 1, 2, 0, 3});
+    run_scenario("T5 new probe credit, park bypass", '{1, 3, 4, 5}, '{1, 3, 4, 5, 6, 7, 8, 9, 10, 11}, '{7}, '{3},
+                 '{7}, '{2, 12, 13, 14, 15}, '{0, 1, 2, 0, 3});
+    run_scenario("T4 replay credit", '{1, 2, 4, 5}, '{1, 4, 5, 6, 7, 8, 9, 10, 11}, '{5, 5}, '{4}, '{5},
+                 '{2, 3, 12, 13, 14, 15}, '{0, 1, 2, 3, 0, 1});
+  endtask
+
+  // Port holds after a fill notice (T8), then three groups woken by two fills (T7).
+  // Both need bank 0 to hold the turn, as it does after reset and after T8.
+  task automatic run_latency_scenarios();
+    int latency;
+    use_set("isolated");
+    run_scenario("T8 port holds", '{-3, -2, 1, 2}, '{-3, 0, 1, 2, 4}, '{2, 9}, '{0, 1}, '{9, 2},
+                 '{-2, -1, 3, 5, 6, 7}, '{0, 1, 2, 3, 0, 1});
+    latency = u_l1.script_cycles.size() == 6 ? counted_latency(0, u_l1.script_cycles[5]) : -1;
+    if (latency != 5)
+      fail($sformatf("T8 port holds: replay of B %0d counted cycles after its fill notice, expected 5", latency));
+    else
+      $display("%s: T8 port holds: replay of B 7 cycles after its fill notice, 5 counted", test);
+    run_scenario("T7 two fills", '{-5, -3, -2}, '{}, '{3, 3, 12}, '{0, 1}, '{12, 3},
+                 '{-4, -2, -1, 4, 5, 6}, '{0, 1, 2, 0, 1, 2});
+  endtask
+
   // Runs
   task automatic run_workload(int latency, bit figure);
     real rate;
@@ -646,6 +783,7 @@ module vlu_tb;
   task automatic run_fill_same_cycle();
     int delay;
     bring_up();
+    run_latency_scenarios();
     use_set("isolated");
     u_l1.exact_wake = 1;
 
@@ -681,6 +819,7 @@ module vlu_tb;
 
   task automatic run_backpressure();
     bring_up();
+    run_credit_scenarios();
     cache(1, 7, 15, 0, 10, 1, 30, 0);
     cache_ready(2, 100, 30, 50, 200);
     vrf_ready(2, 100, 30, 50, 200);

@@ -118,6 +118,19 @@ module vlu_tb_l1 (
   int open_turns = 0;
   int skips = 0;
 
+  // Scripted scenario, in cycles from script_base: ready held low, the MSHR named by
+  // each response in order (-1 for a hit) and the fill notices
+  bit scripted = 0;
+  int script_base = 0;
+  bit script_low [int];
+  int script_fill [int];
+  int script_outcome [$];
+  bit script_filled [16];
+  logic [45:0] script_parked [$];
+  int script_cycles [$];
+  logic [41:0] script_lines [$];
+  int script_held [$];
+
   // Event counts since the last core reset
   int accepted = 0;
   int responses = 0;
@@ -432,6 +445,30 @@ module vlu_tb_l1 (
     end
   endfunction
 
+  // Wake every scripted group parked on m, whatever its line
+  function automatic void script_wake(int cycle, int m);
+    logic [41:0] line;
+    if (!mshr_busy[m] || mshr_first[m] > cycle)
+      fail(cycle, $sformatf("scripted fill notice for MSHR %0d before any miss naming it", m));
+    for (int k = script_parked.size() - 1; k >= 0; k--)
+      if (int'(script_parked[k][45:42]) == m) begin
+        line = script_parked[k][41:0];
+        if (eligible.exists(line))
+          eligible[line]++;
+        else
+          eligible[line] = 1;
+        eligible_total++;
+        script_parked.delete(k);
+      end
+    parked_total -= mshr_parked[m];
+    mshr_parked[m] = 0;
+    mshr_busy[m] = 0;
+    script_filled[m] = 1;
+    l1_fill_valid = 1;
+    l1_fill_mshr = 4'(m);
+    fills++;
+  endfunction
+
   function automatic void order_free(int cycle, logic [41:0] line);
     int slot = slot_of.exists(line) ? slot_of[line] : -1;
     if (slot < 0 || slot_state[slot] != REPLAYING) begin
@@ -458,6 +495,22 @@ module vlu_tb_l1 (
       end else begin
         m = order_park(cycle, request.line);
         miss = 1;
+      end
+
+    // Name the MSHR that the script gives, and never one already filled
+    end else if (scripted) begin
+      m = script_outcome.size() > 0 ? script_outcome.pop_front() : -1;
+      if (m >= 0) begin
+        miss = 1;
+        if (script_filled[m])
+          fail(cycle, $sformatf("script names MSHR %0d in a miss after its fill notice", m));
+        if (!mshr_busy[m]) begin
+          mshr_busy[m] = 1;
+          mshr_line[m] = request.line;
+          mshr_first[m] = cycle;
+          mshr_due[m] = NEVER;
+        end
+        script_parked.push_back({4'(m), request.line});
       end
 
     // Name a pending MSHR only before its fill notice
@@ -518,6 +571,13 @@ module vlu_tb_l1 (
     if (order_fill >= 0) begin
       order_wake(cycle, order_fill);
       order_fill = -1;
+      return;
+    end
+    if (scripted) begin
+      if (script_fill.exists(cycle - script_base))
+        script_wake(cycle, script_fill[cycle - script_base]);
+      else
+        l1_fill_valid = 0;
       return;
     end
 
@@ -582,7 +642,7 @@ module vlu_tb_l1 (
       return;
     end
 
-    l1_req_ready = ready_policy();
+    l1_req_ready = scripted ? !script_low.exists(cycle - script_base) && !force_low : ready_policy();
     low_cycles = l1_req_ready ? 0 : low_cycles + 1;
     if (orphan_request && requests.size() == 0) begin
       l1_req_ready = 0;
@@ -659,8 +719,14 @@ module vlu_tb_l1 (
     last_line = l1_req_line;
 
     check_wakes(cycle);
+    if (scripted && l1_req_valid && !l1_req_ready)
+      script_held.push_back(cycle - script_base);
     if (!(l1_req_valid && l1_req_ready))
       return -1;
+    if (scripted) begin
+      script_cycles.push_back(cycle - script_base);
+      script_lines.push_back(l1_req_line);
+    end
 
     // Count outstanding requests, the one answered now included
     outstanding = accepted + 1 - (responses - int'(response_now));

@@ -42,8 +42,8 @@ Open:
 
 - Scan chains, clock tree (with the macros' clocks about 40 ps early), routing, GDS and the
   full sign-off run in both modes and at every corner.
-- Routing congestion: a trial global route of a plain placement overflowed around replay
-  pair 0 and merge pair 1 (runs/place_first.rst).
+- Routing: a global route of r05's placement left 34 overflows, most of them below replay
+  pair 1 (run r06, runs/route_probe.rst); detailed routing has not been run.
 - The size exceeds the plan's 50,000 cells at every lane count (runs/r01_first_synthesis.rst).
 - The known weaknesses listed in doc/specification.rst.
 
