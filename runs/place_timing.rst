@@ -63,3 +63,31 @@ about 35 ps more once it is built. The core is 191.8 by 119.6 um (1.604:1), and
 the floorplan check passes on r05's database.
 
 Not run: routing, the clock tree, hold repair, and timing at the fast corner.
+
+Run r07: the CI placement of commit c67aa01
+-------------------------------------------
+
+Commit c67aa01 holds new probes off the request queue's last place in a cycle
+with a registered fill notice. ``make ci`` on a clean clone placed it with the
+same flow as r05. Synthesis mapped 60,761 logic cells (57,750 in r05) from RTL
+that differs by one OR gate, so most of the difference is ABC's, not the RTL's.
+
+.. code-block:: text
+
+     slack_ps endpoints  startpoint                                       endpoint
+         -1.8         1  u_replay.g_bank[*].g_half[*].fill_copy_mshr[*]   replay_entry[*]
+
+===============================  ===========  ===========
+Figure                           r05          r07
+===============================  ===========  ===========
+Setup WNS at SS                  +5.7 ps      -1.8 ps
+Setup TNS                        0 ps         -1.8 ps
+Hold WNS, ideal clocks           23.4 ps      23.5 ps
+Cell area (utilization)          13,100 um2   13,459 um2 (57%)
+SLVT share of cells              5.3%         5.0%
+Stage time                       808 s        1,070 s
+===============================  ===========  ===========
+
+Both are within the target of -62 ps. The one failing endpoint is the same
+wakeup-loop path as r05's worst, and the layout picture in the README is this
+run's database.

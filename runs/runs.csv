@@ -7,3 +7,6 @@ r03,8ff67a8,placement,4,-0.3541,-38.488,0.0237,,,13393,,place_timing.rst
 r04,8ff67a8,placement + repair_timing,4,-0.0173,-0.043,,,,,,place_timing.rst
 r05,3e11db1,placement,4,0.0057,0.000,0.0234,,,13100,57750,place_timing.rst
 r06,3e11db1,global route probe,4,,,,34,,,,route_probe.rst
+f00,b22cab5,function checks,4,,,,,,,,function_checks.rst
+f01,c67aa01,function checks,4,,,,,,,,function_checks.rst
+r07,c67aa01,placement (CI),4,-0.0018,-0.002,0.0235,,,13459,60761,place_timing.rst

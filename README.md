@@ -13,7 +13,7 @@ macros, by the project's own Yosys and OpenROAD scripts.
 
 ![Placed layout: merge banks in blue, replay banks in red, cell density in grey and flops in green](runs/place_lanes4.png)
 
-The picture is the placed design of run r05 (runs/place_timing.rst), drawn by `make picture`.
+The picture is the placed design of run r07 (runs/place_timing.rst), the CI placement of commit c67aa01, drawn by `make picture`.
 
 ## Status
 
@@ -23,15 +23,15 @@ sign-off run come next. The design is **not signed off**: no full `signoff run` 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained hit throughput | 1 group a cycle | 1.000 group a cycle | bench `+test=workload`, r05 |
-| Cache latency at full rate | up to 7 cycles | 1.000 at latency 7 | bench `+test=long_latency`, r05 |
-| Fill notice to replayed request | at most 5 cycles | 3 cycles, 4 with the park bypass | bench `+test=fill_same_cycle`, r05 |
+| Sustained hit throughput | 1 group a cycle | 1.000 group a cycle | bench `+test=workload`, f01, c67aa01 |
+| Cache latency at full rate | up to 7 cycles | one request a cycle at latency 7 | bench `+test=long_latency`, f01, c67aa01 |
+| Fill notice to replayed request | at most 5 cycles | 3 cycles, 4 with the park bypass | bench `+test=fill_same_cycle`, f01, c67aa01 |
 | Size at first synthesis | about 50,000 cells | 59,484 logic cells at LANES = 4 | r01, 8ff67a8 |
-| Setup WNS at SS after placement | no worse than -62 ps | +5.7 ps (TNS 0) | r05 |
-| SLVT share | at most 28% of cells | 5.3% after placement | r05 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | r05 |
-| Coverage (informative until RTL freeze) | 90% of lines and branches | passed | r05 |
-| Replay protocol (Murphi) | no error or deadlock | both models pass | `make model`, r03 |
+| Setup WNS at SS after placement | no worse than -62 ps | -1.8 ps (TNS -1.8 ps) | r07, c67aa01 |
+| SLVT share | at most 28% of cells | 5.0% after placement | r07, c67aa01 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | f01, c67aa01 |
+| Coverage (joins CI at RTL freeze) | 90% of lines and branches | passed | f00, b22cab5 |
+| Replay protocol (Murphi) | no error or deadlock | both models pass, both faulty variants fail | `make model`, df77783 |
 
 Closed: the specification and interface, the replay-protocol models, the full-size RTL at
 `LANES = 4` (chosen at the first synthesis), the testbench with its twelve runs and the
@@ -44,7 +44,11 @@ Open:
   full sign-off run in both modes and at every corner.
 - Routing: a global route of r05's placement left 34 overflows, most of them below replay
   pair 1 (run r06, runs/route_probe.rst); detailed routing has not been run.
+- The wakeup loop's path into the replay macros' read address has no margin after placement
+  (r05, r07). The plan clocks the macros about 40 ps early, so it will need about 40 ps more
+  once the clock tree is built.
 - The size exceeds the plan's 50,000 cells at every lane count (runs/r01_first_synthesis.rst).
+- Five mutants survive the bench; runs/function_checks.rst says why each has no test yet.
 - The known weaknesses listed in doc/specification.rst.
 
 ## Using the repository
@@ -62,7 +66,8 @@ The test command is:
 It runs `signoff run signoff/vlu.toml --only lock,design,bench,mutants` beside the flow
 through placement (`make place`), then `signoff run signoff/vlu.toml --early` on the placed
 database and the floorplan check (`make check-floorplan`). `.ci/run` installs what it needs
-and calls it.
+and calls it. On this 15-core machine it takes 20 to 25 minutes, most of it in timing-driven
+global placement.
 
 | Command | What it does |
 |---|---|
