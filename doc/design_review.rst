@@ -52,7 +52,8 @@ scenarios of :doc:`replay_protocol`, or the flow results that cover the finding.
        banks and by age, and every retire. The pipeline model of ``make model`` checks that
        the request queue never overflows (runs ``pipe_latency``, ``pipe_progress`` and
        ``pipe_short_bank``), and fails without the read in flight in the replay credit
-       (scenario T4) or the same-cycle select in the new-request credit (T5)
+       (scenario T4) or the same-cycle select in the new-request credit (T5). The bench
+       replays T4 and T5 cycle for cycle at the start of ``+test=backpressure``.
    * - R4
      - A 32-bit load with base 0x1000 and stride 4 gave element 9 (pass 1, lane 1) the
        address 0x1004 instead of 0x1024. With ``LANES`` = 6 and e = 8p + l, elements 6, 7,

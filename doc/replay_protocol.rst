@@ -355,7 +355,27 @@ Tests from the counterexamples
 
 Each scenario is given at the ports and in cycles. The testbench must
 reproduce each one at full size with a scoreboard that checks every group once
-and every load once in order.
+and every load once in order. It does so as follows, with distinct lines for
+the groups, since the unit never compares lines and the port would otherwise
+not tell them apart.
+
+========  ===============================================================
+Scenario  Testbench
+========  ===============================================================
+T1, T3    ``+test=fill_same_cycle``: replays exactly 4 and 3 cycles after
+          the fill notice
+T2        the cache model asserts the rule in every run
+T4, T5    scripted at the start of ``+test=backpressure``, checking the
+          cycle of every accepted request
+T6        every run checks that at most 8 requests are outstanding
+T7, T8    scripted at the start of ``+test=fill_same_cycle``
+========  ===============================================================
+
+T5 as tabled below found that the unit let a new request take the queue's last
+place in the cycle in which a fill notice woke a group. The unit now holds the
+new request in any cycle with a registered fill notice (:doc:`interface`,
+Request handshake), which the model's credit, counting only a selected
+replay, does not need.
 
 **T1, park bypass (design review R1).** Group A's probe is accepted and
 ``l1_req_ready`` stays high.
