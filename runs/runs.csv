@@ -10,3 +10,4 @@ r06,3e11db1,global route probe,4,,,,34,,,,route_probe.rst
 f00,b22cab5,function checks,4,,,,,,,,function_checks.rst
 f01,c67aa01,function checks,4,,,,,,,,function_checks.rst
 r07,c67aa01,placement (CI),4,-0.0018,-0.002,0.0235,,,13459,60761,place_timing.rst
+r08,c67aa01,clock tree probe,4,-0.1313,-75.765,-0.1159,,,,,cts_probe.rst
