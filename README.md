@@ -41,7 +41,9 @@ and floorplan checks.
 Open:
 
 - Scan chains, clock tree (with the macros' clocks about 40 ps early), routing, GDS and the
-  full sign-off run in both modes and at every corner.
+  full sign-off run in both modes and at every corner. A stock clock tree on r07's placement
+  gave 375 ps of skew between the clock gates and the registers (run r08,
+  runs/cts_probe.rst).
 - Routing: a global route of r05's placement left 34 overflows, most of them below replay
   pair 1 (run r06, runs/route_probe.rst); detailed routing has not been run.
 - The wakeup loop's path into the replay macros' read address has no margin after placement
