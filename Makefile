@@ -26,8 +26,9 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(PLATFORM) flow/settings/floorplan.tcl f
 PDN_INPUTS := $(BUILD)/2_floorplan.odb $(PLATFORM) flow/settings/floorplan.tcl flow/settings/pdn.tcl flow/pdn.tcl
 PLACE_INPUTS := $(BUILD)/3_pdn.odb $(PLATFORM) $(SDC) flow/settings/place.tcl flow/place.tcl flow/scan_enable.tcl \
 	flow/reports.tcl
+SCAN_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) flow/settings/floorplan.tcl flow/settings/scan.tcl flow/scan.tcl
 
-.PHONY: flow synth floorplan pdn place check-floorplan picture model bench ci clean FORCE
+.PHONY: flow synth floorplan pdn place scan check-floorplan check-scan picture model bench ci clean FORCE
 
 flow: place
 
@@ -35,6 +36,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
+scan: $(BUILD)/5_scan.odb
 
 # Stamp each stage with a hash of its inputs' contents, rewritten only when the hash changes,
 # so that a stage is redone for a changed input and never for a touched one
@@ -47,6 +49,7 @@ $(BUILD)/1_synth.inputs: $(SYNTH_INPUTS)
 $(BUILD)/2_floorplan.inputs: $(FLOORPLAN_INPUTS)
 $(BUILD)/3_pdn.inputs: $(PDN_INPUTS)
 $(BUILD)/4_place.inputs: $(PLACE_INPUTS)
+$(BUILD)/5_scan.inputs: $(SCAN_INPUTS)
 
 # Run one stage with its log and its run time
 define stage
@@ -70,8 +73,15 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.inputs
 $(BUILD)/4_place.odb: $(BUILD)/4_place.inputs
 	$(call stage,4_place,$(OPENROAD) flow/place.tcl)
 
+$(BUILD)/5_scan.odb: $(BUILD)/5_scan.inputs
+	$(call stage,5_scan,$(OPENROAD) flow/scan.tcl)
+
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+# Shift a pattern through every chain of the stitched netlist
+check-scan: $(BUILD)/5_scan.odb
+	scripts/scan_shift_sim $(BUILD)/5_scan.odb 2>&1 | tee $(BUILD)/logs/check_scan.log
 
 # Draw the placed layout as a small PNG for the run records
 picture: $(BUILD)/4_place.odb

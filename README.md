@@ -40,8 +40,10 @@ and floorplan checks.
 
 Open:
 
-- Scan chains, clock tree (with the macros' clocks about 40 ps early), routing, GDS and the
-  full sign-off run in both modes and at every corner. A stock clock tree on r07's placement
+- Clock tree (with the macros' clocks about 40 ps early), routing, GDS and the full sign-off
+  run in both modes and at every corner. The scan chains are stitched and pass the shift
+  simulation (`make scan`, `make check-scan`, run r09, runs/scan_chains.rst), but no later
+  stage uses them yet and their shift-mode timing is not checked. A stock clock tree on r07's placement
   gave 375 ps of skew between the clock gates and the registers (run r08,
   runs/cts_probe.rst).
 - Routing: a global route of r05's placement left 34 overflows, most of them below replay
@@ -75,6 +77,7 @@ global placement.
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place` | one flow stage each, with a database in build/vlu/; a stage is redone when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
+| `make scan`, `make check-scan` | stitches 16 chains on clk and 1 on pclk by location, and shifts a pattern through every chain of the netlist |
 | `make picture` | draws the placed layout (build/vlu/reports/4_place.png) |
 | `make bench` | `signoff run signoff/vlu.toml --only lock,design,bench` |
 | `make model` | the Murphi models of the replay protocol (outside CI, about 5 minutes) |
