@@ -4,8 +4,10 @@ Design review
 
 The plan was reviewed against the requirements before any design work began. The review
 worked concrete cases through the plan step by step and recomputed its budgets, and it kept
-only faults that it could show with a failing case. Every finding below was fixed in the plan,
-and :doc:`specification` and :doc:`interface` describe the fixed design. The last column names
+only faults that it could show with a failing case. Findings R1 to R11 were fixed in the plan,
+and :doc:`specification` and :doc:`interface` describe the fixed design. R12 to R14 came from a
+second reading of the plan against the design as built. The design already handled each of
+them, so they added tests and, for R14, a rule in :doc:`interface`. The last column names
 the testbench runs (by their ``+test`` plusarg), the Murphi runs of ``make model`` and the
 scenarios of :doc:`replay_protocol`, or the flow results that cover the finding.
 
@@ -67,9 +69,8 @@ scenarios of :doc:`replay_protocol`, or the flow results that cover the finding.
      - Each probe FIFO entry was held from the request to the park write, L + 4 to L + 5
        cycles for a cache latency L, so 8 entries gave 8/9 group a cycle at L = 5.
      - minor
-     - The extract metadata travel with the data from R1, where the entry is freed, and a
-       full FIFO takes a push in the cycle it pops. 8 entries sustain one group a cycle up to
-       L = 7.
+     - The extract metadata travel with the data from R1, where the entry is freed. The
+       credit that makes 8 entries enough at L = 7 is R13.
      - ``+test=long_latency``, with the testbench's cache at L = 7, and the limit of 8
        outstanding requests, which the cache model checks in every run. The pipeline model
        checks that the probe FIFO never overflows in the same three runs as R3, and fails
@@ -126,3 +127,35 @@ scenarios of :doc:`replay_protocol`, or the flow results that cover the finding.
      - the run record "First synthesis and the lane count" (59,484 logic cells at
        ``LANES`` = 4, which set the lane count). The hold-buffer count after the clock tree
        is not yet measured, because no clock tree has been built
+   * - R12
+     - A 32-bit gather with base 0x1000, index 0x40 in element 8 and ``dsp_stride`` left at
+       0x100. A pass base that advanced by ``LANES``\*stride for a gather too would read
+       element 8 (pass 2 at ``LANES`` = 4) at 0x1840 instead of 0x1040.
+     - serious
+     - None needed. The pass base of a gather is the base in every pass, and the stride is
+       ignored.
+     - ``+test=gather``, whose first four loads are gathers with every element enabled, later
+       elements on other lines, and strides of 0x100, 0x1234560, -0x200 and -0x1000. Every
+       random gather of the run also carries a random stride
+   * - R13
+     - At a cache latency of 7 a probe FIFO entry taken in cycle t is freed in R1 at the end
+       of cycle t + 8. A credit taken from the FIFO count alone sees the free a cycle later,
+       so 8 entries make a loop of 9 cycles and 8/9 group a cycle.
+     - minor
+     - None needed. The probe credit counts the entry that R1 frees in the same cycle, so a
+       full FIFO takes a push in the cycle it pops and the loop is 8 cycles.
+     - ``+test=long_latency``, whose cache answers a request accepted in cycle t in cycle
+       t + 7 and which requires 0.995 group a cycle. It measures 1.000 with 8 requests
+       outstanding
+   * - R14
+     - Software writes 1 to clear ``ERR_ORPHAN``, and an orphan response arrives a
+       ``pclk`` cycle later. The plan carries the sticky bits across with the status
+       snapshot and leaves the clear unordered against a later set, so a clear that crosses
+       to ``clk`` or lands a few cycles late erases the new error.
+     - minor
+     - None needed in the RTL. The bit is held on ``pclk``, cleared there at once and set by
+       a snapshot, which wins. :doc:`interface` now gives the outcome for an orphan response
+       before and after the clear.
+     - ``+test=apb_regs``, which reads ``STATUS`` straight after each clear, and sends an
+       orphan response in the first or second ``pclk`` cycle after a clear at four phases of
+       the snapshot loop, expecting bit 16 set 10 ``pclk`` cycles later

@@ -366,10 +366,18 @@ from the same ``clk`` cycle, and a read returns a snapshot no older than 10 ``pc
 
 ``ERR_ORPHAN`` is held on ``pclk`` and set by the first snapshot that follows an orphan
 response, so it reads 1 no later than 10 ``pclk`` cycles after that response. A write of 1
-to bit 16 clears it at once, unless a snapshot sets it in the same cycle, which wins. An
-orphan response that arrives at least 10 ``pclk`` cycles after the clear sets it again. One
-that arrives in the 10 ``pclk`` cycles before the clear may set it again after the clear, and
-the order of the two is then free.
+to bit 16 clears it by the end of the write's access phase, and the next access sees the
+result. What each orphan response leaves in ``ERR_ORPHAN`` after the clear depends on the
+cycle in which the response is at the port, counted from that end.
+
+===============================================  ============================================
+Orphan response at the port                      ``ERR_ORPHAN`` after the clear
+===============================================  ============================================
+more than 10 ``pclk`` cycles before that end     0, from the next access on
+in the 10 ``pclk`` cycles before that end        0 or 1, the order of set and clear is free
+after that end, however soon                     1, no later than 10 ``pclk`` cycles after
+                                                 the response
+===============================================  ============================================
 
 Resets
 ======
@@ -453,6 +461,8 @@ core reset during a status snapshot            APB reads complete as usual. Unti
                                                the cleared values.
 response with no outstanding request           Dropped. It sets ``ERR_ORPHAN`` and is not counted as a hit or
                                                a miss.
+orphan response near a write that clears       As in `Clock-domain crossings`_. A clear never erases an
+``ERR_ORPHAN``                                 orphan response that arrives after the write's access phase.
 fill notice that matches no parked group       Ignored, and counted in ``FILLS``.
 ``WMARK.LOADS`` written below the loads in     Nothing is dropped. Dispatch waits until the loads in flight
 flight                                         fall below the new value.

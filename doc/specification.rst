@@ -294,7 +294,9 @@ side captures all status fields and counters into a held snapshot in one cycle, 
 ``pclk`` side copies the snapshot into its read registers when the acknowledge arrives. A read
 returns a snapshot at most two round trips old, again inside 10 ``pclk`` cycles. An orphan
 response is remembered on ``clk`` until a snapshot carries it, and that snapshot sets
-``ERR_ORPHAN``.
+``ERR_ORPHAN``. A write of 1 clears the bit on ``pclk`` in its first access cycle, and a
+snapshot that sets it in the same cycle wins. The clear never reaches ``clk``, so it cannot
+erase an orphan response that arrives after it.
 
 Only the toggles pass through synchronizers. The data that they qualify are held stable from
 before the toggle flips until after it is seen, so the buses need no synchronizer of their

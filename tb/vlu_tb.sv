@@ -1102,7 +1102,7 @@ module vlu_tb;
       fail($sformatf("dispatch resumed %0d cycles after the enable", last_accept_cycle - resume));
     drain(20000);
 
-    // Orphan responses set the sticky error, and writing 1 clears it
+    // Orphan responses set the sticky error, and writing 1 clears it at once
     u_l1.orphan_hit = 0;
     u_l1.orphan_request = 1;
     u_apb.wait_cycles(SETTLE_PCLK + 1);
@@ -1111,6 +1111,7 @@ module vlu_tb;
     u_apb.wait_cycles(SETTLE_PCLK + 1);
     u_apb.read_expect(STATUS, 32'h0001_0000, 32'hFFFFFFFF, 0);
     u_apb.write_expect(STATUS, 32'h0001_0000, 0);
+    u_apb.read_expect(STATUS, 32'h0, 32'hFFFFFFFF, 0);
     u_apb.wait_cycles(SETTLE_PCLK + 1);
     u_apb.read_expect(STATUS, 32'h0, 32'hFFFFFFFF, 0);
     u_l1.orphan_hit = 1;
@@ -1118,8 +1119,36 @@ module vlu_tb;
     u_apb.wait_cycles(SETTLE_PCLK + 1);
     u_apb.read_expect(STATUS, 32'h0001_0000, 32'hFFFFFFFF, 0);
     u_apb.write_expect(STATUS, 32'h0001_0000, 0);
+    u_apb.read_expect(STATUS, 32'h0, 32'hFFFFFFFF, 0);
     $display("%s: orphan responses flagged and cleared", test);
+    check_orphan_after_clear();
     check_counters(0);
+  endtask
+
+  // Send an orphan response in the first or second pclk cycle after a clear completes.
+  // The clear must not erase it. Shifting the write by 0 to 3 pclk cycles moves it across
+  // the phases of the status snapshot loop.
+  task automatic check_orphan_after_clear();
+    logic [31:0] value;
+    int kept = 0;
+    for (int shift = 0; shift < 4; shift++)
+      for (int lag = 1; lag <= 2; lag++) begin
+        u_apb.wait_cycles(shift);
+        u_apb.write_expect(STATUS, 32'h0001_0000, 0);
+        u_apb.wait_cycles(lag);
+        u_l1.orphan_hit = lag == 2;
+        u_l1.orphan_request = 1;
+        u_apb.wait_cycles(SETTLE_PCLK);
+        u_apb.read(STATUS, value);
+        if (value !== 32'h0001_0000)
+          fail($sformatf("orphan %0d pclk cycles after a clear, shifted by %0d: STATUS reads %h, expected 00010000",
+                         lag, shift, value));
+        else
+          kept++;
+        u_apb.write_expect(STATUS, 32'h0001_0000, 0);
+        u_apb.read_expect(STATUS, 32'h0, 32'hFFFFFFFF, 0);
+      end
+    $display("%s: %0d of 8 orphans sent just after a clear kept ERR_ORPHAN set", test, kept);
   endtask
 
   task automatic run_random();

@@ -123,8 +123,30 @@ def strided_set(rng):
     return loads
 
 
+def pack_index(offsets, width):
+    index = 0
+    for e, offset in enumerate(offsets):
+        index |= offset << (width * e)
+    return index
+
+
+# A gather keeps its base in every pass, so the stride must not move the later passes.
+# These loads draw nothing from rng, which leaves the random loads after them unchanged.
+def gather_directed():
+    narrow = [4 * e for e in range(8)] + [0x40, 0x44, 0x48, 0x4C, 0x80, 0xC4, 0x1_0008, 0x3C]
+    wide = [0x0, 0x8, 0x40, 0xABCD << 48 | 0x48, 0x1000, 0x1008, 0x10_0000, 0x38]
+    falling = [0x100, 0x108, 0x110, 0x118, 0xC0, 0x80, 0x40, 0x0]
+    narrow_falling = [0x3C0 - 0x40 * e for e in range(16)]
+    return [
+        Load(0x1000, 0x100, False, True, 0xFFFF, 20, pack_index(narrow, 32)),
+        Load(0x0000_2000_0000, 0x0123_4560, True, True, 0xFF, 21, pack_index(wide, 64)),
+        Load(0x0000_3000_0000, -0x200, True, True, 0xFF, 22, pack_index(falling, 64)),
+        Load(0x0000_3100_0000, -0x1000, False, True, 0xFFFF, 23, pack_index(narrow_falling, 32)),
+    ]
+
+
 def gather_set(rng):
-    loads = []
+    loads = gather_directed()
     for _ in range(160):
         loads.append(gather_load(rng, rng.random() < 0.5))
     return loads
