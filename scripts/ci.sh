@@ -5,8 +5,8 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 # Run the function checks beside the flow
-echo "== Function checks: lock, design, bench, mutants (log in build/ci/function.log)"
-signoff run signoff/vlu.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function \
+echo "== Function checks: lock, design, bench, mutants, coverage (log in build/ci/function.log)"
+signoff run signoff/vlu.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function \
     > build/ci/function.log 2>&1 &
 function_pid=$!
 
