@@ -27,16 +27,25 @@ PDN_INPUTS := $(BUILD)/2_floorplan.odb $(PLATFORM) flow/settings/floorplan.tcl f
 PLACE_INPUTS := $(BUILD)/3_pdn.odb $(PLATFORM) $(SDC) flow/settings/place.tcl flow/place.tcl flow/scan_enable.tcl \
 	flow/reports.tcl
 SCAN_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) flow/settings/floorplan.tcl flow/settings/scan.tcl flow/scan.tcl
+CTS_INPUTS := $(BUILD)/5_scan.odb $(PLATFORM) $(SDC) flow/settings/cts.tcl flow/cts.tcl flow/reports.tcl
+GROUTE_INPUTS := $(BUILD)/6_cts.odb $(PLATFORM) $(SDC) flow/settings/route.tcl flow/groute.tcl flow/reports.tcl
+DROUTE_INPUTS := $(BUILD)/7_groute.odb $(PLATFORM) flow/settings/route.tcl flow/droute.tcl
+FINAL_INPUTS := $(BUILD)/8_route.odb $(PLATFORM) flow/settings/route.tcl flow/final.tcl
 
-.PHONY: flow synth floorplan pdn place scan check-floorplan check-scan picture model bench ci clean FORCE
+.PHONY: flow synth floorplan pdn place scan cts groute route final gds signoff check-floorplan check-scan picture model bench ci clean FORCE
 
-flow: place
+flow: gds
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 scan: $(BUILD)/5_scan.odb
+cts: $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_groute.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/9_final.odb
+gds: $(BUILD)/9_final.gds
 
 # Stamp each stage with a hash of its inputs' contents, rewritten only when the hash changes,
 # so that a stage is redone for a changed input and never for a touched one
@@ -50,6 +59,10 @@ $(BUILD)/2_floorplan.inputs: $(FLOORPLAN_INPUTS)
 $(BUILD)/3_pdn.inputs: $(PDN_INPUTS)
 $(BUILD)/4_place.inputs: $(PLACE_INPUTS)
 $(BUILD)/5_scan.inputs: $(SCAN_INPUTS)
+$(BUILD)/6_cts.inputs: $(CTS_INPUTS)
+$(BUILD)/7_groute.inputs: $(GROUTE_INPUTS)
+$(BUILD)/8_route.inputs: $(DROUTE_INPUTS)
+$(BUILD)/9_final.inputs: $(FINAL_INPUTS)
 
 # Run one stage with its log and its run time
 define stage
@@ -76,6 +89,34 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.inputs
 $(BUILD)/5_scan.odb: $(BUILD)/5_scan.inputs
 	$(call stage,5_scan,$(OPENROAD) flow/scan.tcl)
 
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.inputs
+	$(call stage,6_cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/7_groute.odb: $(BUILD)/7_groute.inputs
+	$(call stage,7_groute,$(OPENROAD) flow/groute.tcl)
+
+$(BUILD)/8_route.odb: $(BUILD)/8_route.inputs
+	$(call stage,8_route,$(OPENROAD) flow/droute.tcl)
+
+$(BUILD)/9_final.odb: $(BUILD)/9_final.inputs
+	$(call stage,9_final,$(OPENROAD) flow/final.tcl)
+
+# Stream the final DEF with the cells' layouts. The macro has no layout in the kit, so its
+# cell stays empty; a KLayout technology with the LEFs named from the DEF's folder is made
+# at run time, because LEF paths in it count from there.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7)/lef/asap7sc7p5t_28_[LR]_1x_*.lef) \
+	$(wildcard $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_*.lef) $(ASAP7)/lef/fakeregfile_64x64.lef
+GDS_CELLS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(BUILD)/9_final.gds: $(BUILD)/9_final.odb
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	$(call stage,9_gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
+		-rd in_def=$(BUILD)/9_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
@@ -83,11 +124,34 @@ check-floorplan: $(BUILD)/4_place.odb
 check-scan: $(BUILD)/5_scan.odb
 	scripts/scan_shift_sim $(BUILD)/5_scan.odb 2>&1 | tee $(BUILD)/logs/check_scan.log
 
+# Simulate both resets in four states and look for unknown control outputs
+.PHONY: check-reset-x
+check-reset-x:
+	scripts/check_reset_x
+
+# Hold the SLVT share of a database's standard cells to 28%
+VT_DB ?= $(BUILD)/9_final.odb
+.PHONY: check-vt
+check-vt:
+	scripts/check_vt $(VT_DB)
+
 # Draw the placed layout as a small PNG for the run records
 picture: $(BUILD)/4_place.odb
 	PICTURE_DB=$(BUILD)/4_place.odb PICTURE_DUMP=$(BUILD)/reports/4_place.dump \
 		$(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	python3 scripts/layout_picture.py $(BUILD)/reports/4_place.dump $(BUILD)/reports/4_place.png
+
+# Rebuild everything to GDS, run every sign-off check and the project's own checks. Each
+# step runs even when an earlier one fails, and the exit status says whether any failed.
+.PHONY: signoff
+signoff: $(BUILD)/9_final.gds $(BUILD)/4_place.odb
+	@status=0; \
+	signoff run signoff/vlu.toml -j 4 || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	scripts/scan_shift_sim $(BUILD)/9_final.odb 2>&1 | tee $(BUILD)/logs/check_scan_final.log || status=1; \
+	$(MAKE) check-reset-x || status=1; \
+	$(MAKE) check-vt VT_DB=$(BUILD)/9_final.odb || status=1; \
+	exit $$status
 
 # Everything that CI runs: the function checks beside the flow through placement
 ci:

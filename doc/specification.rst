@@ -437,16 +437,36 @@ Clock structure
 
 ``clk`` enters at the middle of the west edge and drives one tree over the whole core. The
 port registers stay within 30 ps of the tree's mean arrival, because the port budgets count
-from that arrival. The macros' 24 clock pins hang on the same tree but arrive about 40 ps
-ahead of the mean.
+from that arrival.
+
+The tree is built in three steps by ``flow/cts.tcl``. The tree builder first balances the
+registers and clock gates, with the macros' clock pins taken off the net. It balances the
+gated branches only coarsely, so each clock gate is then moved along the tree until the mean
+arrival of its registers meets that of the ungated registers. Last, each of the 24 macro
+clock pins gets its own buffer beside it, fed from the tree buffer whose arrival puts the pin
+at its target. The targets count from the registers' mean arrival at SS:
+
+=============================  ============  ==========================================
+Macro clock pins               Target        Reason
+=============================  ============  ==========================================
+merge ``rclk`` and ``wclk``    40 ps ahead   hold of the macro inputs, earlier read data
+replay ``wclk``                40 ps ahead   hold of the macro inputs
+replay ``rclk``                40 ps behind  the wakeup loop ends at the read address
+=============================  ============  ==========================================
+
+The wakeup loop starts at the fill notice copies, which sit on late leaves of the tree near
+the north edge, and ends at the replay macros' read address. With the read clock 40 ps ahead
+it missed setup by 117 ps after the tree, before any repair. With the read clock behind the
+mean the loop keeps the time that it had at placement, and the replay read data, which goes
+to the request queue, gives up 80 ps of its margin instead.
 
 The early clock is what keeps the 1,704 macro inputs out of hold repair. Each input needs 50 ps
 of hold (estimate) plus 8 ps of uncertainty, while an SDFH flop gives 27 to 34 ps of
 clock-to-output at FF. With a balanced clock each input would lack 24 to 31 ps, and fixing
 that with buffers alone would take about 3,400 to 5,100 cells. With the macro clock 40 ps
 early each input has 9 to 16 ps to spare, so the offset must not fall below about 31 ps. All
-of these figures are estimates. The offset also moves the macro read data 40 ps earlier, at
-the cost of 40 ps on the paths into the macros. The late kit update bans hold buffers, so any
+of these figures are estimates. The offset also moves the merge macros' read data 40 ps
+earlier, at the cost of 40 ps on the paths into the macros. The late kit update bans hold buffers, so any
 hold repair that remains must use ordinary buffers.
 
 ``pclk`` enters at the south-west and drives a small tree over the APB unit. ``clk`` and
@@ -487,9 +507,9 @@ The macro figures are estimates (typical Liberty: 218 ps clock to read data, 50 
 ============================================  =============================================  ========
 Path                                          Budget                                         Left
 ============================================  =============================================  ========
-wakeup loop, fill register to macro read      1,215 - 40 (early macro clock) - 50 (setup)    1,055 ps
+wakeup loop, fill register to macro read      1,215 + 40 (late read clock) - 50 (setup)      1,135 ps
 address                                       - 70 (clock to output)
-replay read, macro to request queue           1,215 - 178 (218 - 40) - 25 (setup)            1,012 ps
+replay read, macro to request queue           1,215 - 258 (218 + 40) - 25 (setup)            932 ps
 merge write, bank write register to macro     1,215 - 40 - 50 - 70                           1,055 ps
 retire read, merge macro to output queue      1,215 - 178 - 25                               1,012 ps
 extract, response register to R2              1,215 - 70 - 25                                1,120 ps

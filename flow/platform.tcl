@@ -28,15 +28,30 @@ foreach vt [list $main_vt $fast_vt R] {
 }
 read_lef $macro_lef
 
-# Read the cells first, so that the session's units are the cells' ps and fF
+# Read the cells first, so that the session's units are the cells' ps and fF. A stage that
+# sets lib_corners before this file times those corners together.
 suppress_message STA 1212
-foreach vt [list $main_vt $fast_vt] {
-    foreach file [cell_libraries $timing_corner $vt] {
-        read_liberty $file
-    }
+if {![info exists lib_corners]} {
+    set lib_corners [list $timing_corner]
 }
-read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${timing_corner}_nldm_*.lib.gz]
-read_liberty $macro_lib
+set corner_flag {}
+if {[llength $lib_corners] > 1} {
+    define_corners {*}$lib_corners
+}
+foreach corner $lib_corners {
+    if {[llength $lib_corners] > 1} {
+        set corner_flag [list -corner $corner]
+    }
+    foreach vt [list $main_vt $fast_vt] {
+        foreach file [cell_libraries $corner $vt] {
+            read_liberty {*}$corner_flag $file
+        }
+    }
+    read_liberty {*}$corner_flag [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib.gz]
+
+    # The macro has one typical view, which every corner reads under a wider derate
+    read_liberty {*}$corner_flag $macro_lib
+}
 
 
 # Bar cells and set wire parasitics once a design is loaded. M8 and M9 get the extraction

@@ -12,3 +12,4 @@ f01,c67aa01,function checks,4,,,,,,,,function_checks.rst
 r07,c67aa01,placement (CI),4,-0.0018,-0.002,0.0235,,,13459,60761,place_timing.rst
 r08,c67aa01,clock tree probe,4,-0.1313,-75.765,-0.1159,,,,,cts_probe.rst
 r09,c67aa01,scan stitching,4,,,,,,,,scan_chains.rst
+r10,525e7d9,clock tree,4,0.0015,0.000,0.0023,,,14565,,clock_tree.rst

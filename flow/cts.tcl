@@ -1,0 +1,309 @@
+# Clock tree
+
+source flow/settings/cts.tcl
+source flow/platform.tcl
+read_db $build_dir/5_scan.odb
+setup_design
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build_dir/reports
+file mkdir $reports
+read_sdc $sdc_file
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the macros off the clock net, so that the tree builder balances the registers alone
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_name} {
+        continue
+    }
+    foreach name $macro_clock_pins {
+        set iterm [$inst findITerm $name]
+        lappend macro_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "Took [llength $macro_pins] macro clock pins off the tree"
+
+# Build the trees of clk and pclk
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets
+report_step "clock tree synthesis"
+
+# Read the constraints again with the tree built, so that the port budgets count from the
+# registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return the clock port that drives a net through tree buffers only, or nothing behind a gate
+proc tree_root {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Return the mean arrival (ps) at the register clock pins of one clock, macros aside, or at
+# the ungated ones alone
+proc mean_register_arrival {clock {ungated 0}} {
+    global macro_name
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_name} {
+            continue
+        }
+        if {$ungated} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL" || [tree_root $net] eq ""} {
+                continue
+            }
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+# Return the tap net within reach whose arrival is nearest the wanted one
+proc nearest_tap {x y wanted} {
+    global taps macro_tap_reach macro_tap_distance_cost dbu
+    set best ""
+    set best_cost 1e9
+    foreach tap $taps {
+        lassign $tap net tap_x tap_y arrival
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        if {$distance > $macro_tap_reach} {
+            continue
+        }
+        set cost [expr {abs($arrival - $wanted) + $macro_tap_distance_cost * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $net $arrival]
+        }
+    }
+    if {$best eq ""} {
+        error "no clk tree buffer within $macro_tap_reach µm of ($x, $y)"
+    }
+    return $best
+}
+
+# Return the register clock pins behind a clock gate, through its tree buffers
+proc gated_sinks {gate} {
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            } else {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Move each clock gate of clk along the tree so that its registers' mean arrival meets that
+# of the ungated registers. The tree builder balances the gated branches only coarsely, and
+# a register group clocked early steals the time of every path into it.
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match *_buffer [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [tree_root $net] ne "clk"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lappend taps [list $net $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [tree_root [[$inst findITerm CLK] getNet]] eq "clk"} {
+        lappend gates $inst
+    }
+}
+set gate_target [mean_register_arrival clk 1]
+puts [format "Mean arrival of the ungated clk registers %.1f ps" $gate_target]
+for {set round 0} {$round < $gate_tap_rounds} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach gate $gates {
+        set arrivals [lmap pin [gated_sinks $gate] {get_property $pin arrival_max_rise}]
+        set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set error [expr {$group_mean - $gate_target}]
+        if {abs($error) <= $gate_tap_tolerance} {
+            continue
+        }
+        set clock_pin [$gate findITerm CLK]
+        set arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+        lassign [$gate getLocation] x y
+        lassign [nearest_tap $x $y [expr {$arrival - $error}]] tap_net
+        if {[$clock_pin getNet] ne $tap_net} {
+            $clock_pin disconnect
+            $clock_pin connect $tap_net
+            incr moved
+        }
+    }
+    puts "Round $round of clock gate taps moved $moved gates"
+    if {$moved == 0} {
+        break
+    }
+}
+estimate_parasitics -placement
+foreach gate $gates {
+    set arrivals [lmap pin [gated_sinks $gate] {get_property $pin arrival_max_rise}]
+    puts [format "Clock gate %-45s %4d registers, %+6.1f to %+6.1f ps from the target" [$gate getName] \
+        [llength $arrivals] [expr {[tcl::mathfunc::min {*}$arrivals] - $gate_target}] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - $gate_target}]]
+}
+report_step "clock gate taps"
+
+# Give each macro clock pin its own buffer beside it, fed from the clk tree buffer output
+# whose arrival puts the pin at its target. Each tap is corrected from the arrival that the
+# pin then shows, a few times.
+set mean [mean_register_arrival clk]
+puts [format "Register mean arrival of clk %.1f ps" $mean]
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [tree_root $net] ne "clk"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lappend taps [list $net $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+}
+puts "Found [llength $taps] tree buffers of clk to tap"
+
+# Return the lead (ps) of a macro clock pin over the register mean, the first entry matching
+proc macro_pin_lead {instance pin} {
+    global macro_clock_leads
+    foreach entry $macro_clock_leads {
+        lassign $entry instance_pattern pin_pattern lead
+        if {[string match $instance_pattern $instance] && [string match $pin_pattern $pin]} {
+            return $lead
+        }
+    }
+    error "no clock lead for $instance/$pin"
+}
+
+set macro_buffers {}
+foreach entry $macro_pins {
+    set iterm [lindex $entry 0]
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set pin [[$iterm getMTerm] getName]
+    set pin_target [expr {$mean - [macro_pin_lead $name $pin]}]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+    set buffer_x [expr {$pin_x + $side * int($macro_buffer_offset * $dbu)}]
+    lassign [nearest_tap $buffer_x $pin_y [expr {$pin_target - $macro_buffer_delay}]] tap_net tap_arrival
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] "${name}_${pin}_buffer"]
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block "${name}_${pin}"]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $clock_net
+    $iterm connect $clock_net
+    lappend macro_buffers [list $name $pin $buffer $pin_target $tap_arrival]
+}
+
+for {set round 0} {$round < $macro_tap_rounds} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    set corrected {}
+    foreach entry $macro_buffers {
+        lassign $entry name pin buffer pin_target tap_arrival
+        set error [expr {[get_property [get_pins $name/$pin] arrival_max_rise] - $pin_target}]
+        if {abs($error) > $macro_tap_tolerance} {
+            lassign [$buffer getLocation] x y
+            lassign [nearest_tap $x $y [expr {$tap_arrival - $error}]] tap_net tap_arrival
+            set input [$buffer findITerm A]
+            if {[$input getNet] ne $tap_net} {
+                $input disconnect
+                $input connect $tap_net
+                incr moved
+            }
+        }
+        lappend corrected [list $name $pin $buffer $pin_target $tap_arrival]
+    }
+    set macro_buffers $corrected
+    puts "Round $round of macro taps moved $moved buffers"
+    if {$moved == 0} {
+        break
+    }
+}
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+    lassign $entry name pin buffer pin_target
+    set arrival [get_property [get_pins $name/$pin] arrival_max_rise]
+    puts [format "Macro clock %-45s %s %6.1f ps, %+5.1f ps from the mean, %+5.1f ps from the target" $name $pin \
+        $arrival [expr {$arrival - $mean}] [expr {$arrival - $pin_target}]]
+}
+report_step "macro clock taps"
+
+
+# Legalize the tree buffers
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_step "legalization"
+
+# Repair setup, then hold at both corners, in functional mode
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes
+report_step "setup repair"
+repair_timing -hold -hold_margin $hold_margin
+report_step "hold repair"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $build_dir/6_cts.odb
+report_step "detailed placement"
+
+# Report timing with placement parasitics
+estimate_parasitics -placement
+report_clock_latency -clock clk > $reports/6_cts_latency.rpt
+report_clock_latency -clock pclk >> $reports/6_cts_latency.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/6_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_electrical.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+source flow/reports.tcl
+report_vt_mix
+report_path_groups $reports/6_cts_path_groups.rpt
+report_step "reports"

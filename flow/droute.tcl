@@ -1,0 +1,28 @@
+# Detailed routing
+
+source flow/settings/route.tcl
+source flow/platform.tcl
+read_db $build_dir/7_groute.odb
+setup_design
+set reports $build_dir/reports
+file mkdir $reports
+
+# Fill the rows, decaps first, before routing, so that the router sees them
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+report_step "filler"
+
+# Route on the global route's guides
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $reports/8_route_drc.rpt -droute_end_iter $droute_end_iteration \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] -verbose 1
+report_step "detailed route"
+
+# Fail on open nets or antenna violations left over
+check_antennas -report_file $reports/8_route_antennas.rpt
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
+write_db $build_dir/8_route.odb
+report_step "write"
