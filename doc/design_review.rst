@@ -7,9 +7,10 @@ worked concrete cases through the plan step by step and recomputed its budgets, 
 only faults that it could show with a failing case. Findings R1 to R11 were fixed in the plan,
 and :doc:`specification` and :doc:`interface` describe the fixed design. R12 to R14 came from a
 second reading of the plan against the design as built. The design already handled each of
-them, so they added tests and, for R14, a rule in :doc:`interface`. The last column names
-the testbench runs (by their ``+test`` plusarg), the Murphi runs of ``make model`` and the
-scenarios of :doc:`replay_protocol`, or the flow results that cover the finding.
+them, so they added tests and, for R14, a rule in :doc:`interface`. R15 came from the first
+global route and moved the replay pairs. The last column names the testbench runs (by their
+``+test`` plusarg), the Murphi runs of ``make model`` and the scenarios of
+:doc:`replay_protocol`, or the flow results that cover the finding.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,13 @@ scenarios of :doc:`replay_protocol`, or the flow results that cover the finding.
      - ``+test=apb_regs``, which reads ``STATUS`` straight after each clear, and sends an
        orphan response in the first or second ``pclk`` cycle after a clear at four phases of
        the snapshot loop, expecting bit 16 set 10 ``pclk`` cycles later
+   * - R15
+     - Replay pair 0 stood above merge pair 1, and pair 1 above merge pair 2. A macro blocks
+       M1 to M4, so horizontal wires crossing either column detour over M6 or through the
+       30 µm channel between the rows. The first global route after the clock tree overflowed
+       by 50,096 in one round, almost all horizontal and within those two columns.
+     - serious
+     - Replay pairs centred at x = W/4 and 3W/4, between the merge pairs. The response pins
+       move with them, so that none lies above a replay pair.
+     - the global route of the placed design, one round: 26,766 overflow with the old
+       floorplan and 1,865 with the new one (runs/global_route.rst), and the floorplan check

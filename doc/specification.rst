@@ -360,7 +360,8 @@ merge banks 0 to 7       centred at y = 47H/116 (y 35 to 63 at H = 121 µm), fou
                          centred at x = W/8, 3W/8, 5W/8 and 7W/8, even banks R0 (pins west), odd
                          banks MY (pins east)
 replay banks 0 and 1     flush with the north core edge (y = H - 28 to H), bank 0's pair centred at
-                         x = 0.35 W and bank 1's at 0.65 W, back to back, pins facing outwards
+                         x = W/4 and bank 1's at 3W/4, between the merge pairs below, back to
+                         back, pins facing outwards
 north edge pins          ``l1_rsp_data`` over the full width in bit order except above the replay
                          pairs, request, fill and response control at the centre between the pairs
 south edge pins          ``vrf_wr_data[64b+63:64b]`` and ``vrf_wr_be[8b+7:8b]`` under merge bank b,
@@ -380,11 +381,19 @@ Gap                                          Width                        At 193
 ===========================================  ===========================  =========
 core edge to merge pair 0 or 3               W/8 - 8.36 µm                15.8 µm
 between merge pairs                          W/4 - 16.72 µm               31.5 µm
-between the replay pairs                     0.3 W - 16.72 µm             41.2 µm
+between the replay pairs                     W/2 - 16.72 µm               79.8 µm
+core edge to replay pair                     W/4 - 8.36 µm                39.9 µm
 merge row to replay row                      H - 28 - 63 µm               29.6 µm
 ===========================================  ===========================  =========
 
-The edge gap stays at 14 µm or more for any W of at least 179 µm. The north and south pins go
+The edge gap stays at 14 µm or more for any W of at least 179 µm.
+
+The replay pairs sit between the merge pairs, not above them. A macro blocks M1 to M4, so a
+wire that crosses a pair has only M6 over it, and the horizontal layers are the busy ones.
+With a replay pair above a merge pair, the wires that cross the column at either row meet in
+the channel between them, and the first global route of the clock tree database overflowed
+by 50,096 over those two columns (runs/global_route.rst). With the pairs apart, a crossing
+wire finds M2 and M4 free in the other row. The north and south pins go
 on M5 and M7, and the west pins on M4 and M6. The 512 response pins share the north edge
 outside the replay pairs and the control pins between them, about 118 µm, or 0.23 µm a pin.
 Signals route on M2 to M7.

@@ -13,8 +13,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Route globally, keeping the database for a look at any overflow
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
-pin_access
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $reports/7_groute_congestion.rpt
 report_step "global route"

@@ -13,3 +13,5 @@ r07,c67aa01,placement (CI),4,-0.0018,-0.002,0.0235,,,13459,60761,place_timing.rs
 r08,c67aa01,clock tree probe,4,-0.1313,-75.765,-0.1159,,,,,cts_probe.rst
 r09,c67aa01,scan stitching,4,,,,,,,,scan_chains.rst
 r10,525e7d9,clock tree,4,0.0015,0.000,0.0023,,,14565,,clock_tree.rst
+r11,ffdcb2f,global route (clock tree database),4,,,,50096,,,,global_route.rst
+r12,ffdcb2f,placement (replay pairs at W/4 and 3W/4),4,0.0026,0.000,0.0236,1865,,13448,,global_route.rst

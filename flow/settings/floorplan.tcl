@@ -12,7 +12,7 @@ set site_width 0.054
 set macro_halo 2.0
 set merge_row_centre [expr {47.0 / 116.0}]
 set merge_pair_centres {0.125 0.375 0.625 0.875}
-set replay_pair_centres {0.35 0.65}
+set replay_pair_centres {0.25 0.75}
 
 # Pins
 set pin_layers_vertical {M5 M7}

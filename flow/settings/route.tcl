@@ -8,10 +8,15 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set clock_wire_layer M5
 
-# Global routing: the platform's capacity adjustment, and extra rounds to clear the few
-# overflows that the first pass leaves below the replay macros
-set layer_adjustment 0.25
-set congestion_iterations 100
+# Global routing capacity adjustments by layer. M2 and M3 keep the platform's 0.25 for pin
+# access; the upper layers carry long wires and the macros' detours, so they keep more of
+# their tracks.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.10 M6 0.05 M7 0.05}
+
+# Rip-up rounds against overflow. Each round takes about a minute at this size and the
+# overflow of the clock tree database does not clear in 15, so the stage stops early and
+# reports what is left.
+set congestion_iterations 5
 
 # Repair at global route
 set repair_tns_percent 100
