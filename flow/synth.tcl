@@ -31,6 +31,11 @@ hierarchy -check -top $design
 
 # Keep the replicated fill-notice registers apart, which merging would undo
 yosys proc
+
+# Map arrays of registers to flops at once, so that each flop keeps its word and bit in its
+# name. Left to the memory passes, an array that is read whole becomes one wide word.
+memory_collect
+memory_map
 yosys setattr -set keep 1 w:*fill_copy* %ci1 {t:$*dff*} %i
 
 # Keep every macro, whether or not its outputs are read yet
@@ -64,7 +69,7 @@ abc {*}$liberty_args {*}$dont_use_args -D $clock_period -constr $build_dir/lib/a
 
 # Tie constants and buffer feedthroughs
 setundef -zero
-splitnets -ports
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$pass_buffer
