@@ -116,8 +116,8 @@ foreach clock $scan_clocks {
 set buffer_master [[ord::get_db] findMaster $scan_in_buffer]
 set core [$block getCoreArea]
 dict for {chain spec} $chains {
-    set scan_in [$block findBTerm "scan_in\\\[$chain\\\]"]
-    set scan_out [$block findBTerm "scan_out\\\[$chain\\\]"]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
         error "chain $chain has no scan_in or scan_out port"
     }
