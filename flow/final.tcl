@@ -2,6 +2,7 @@
 
 source flow/settings/route.tcl
 source flow/platform.tcl
+set_thread_count $route_threads
 read_db $build_dir/8_route.odb
 setup_design
 set reports $build_dir/reports

@@ -2,6 +2,7 @@
 
 source flow/settings/route.tcl
 source flow/platform.tcl
+set_thread_count $route_threads
 read_db $build_dir/6_cts.odb
 setup_design
 set reports $build_dir/reports
@@ -20,22 +21,20 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $reports/7_groute_congestion.rpt
 report_step "global route"
 
-# Repair slew and capacitance, then setup and hold, on global-route parasitics
+# Repair slew and capacitance, then setup and hold, on global-route parasitics. One
+# incremental route follows all three, because each takes minutes of rip-up at this size.
 estimate_parasitics -global_routing
-repair_design
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_design.rpt
+repair_design
 report_step "repair_design"
-
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
+report_step "repair_timing"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_timing.rpt
-report_step "repair_timing"
+report_step "incremental global route"
 
 # Report
 check_placement -verbose

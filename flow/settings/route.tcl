@@ -3,6 +3,9 @@
 set sdc_file constraints/vlu_func.sdc
 set lib_corners {SS FF}
 
+# Routing has the machine to itself, so it takes more threads than the other stages
+set route_threads 14
+
 # Signals on M2 to M7 and clocks from M4, leaving M8 and M9 to the grid
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
