@@ -21,10 +21,10 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $reports/7_groute_congestion.rpt
 report_step "global route"
 
-# Repair slew and capacitance, then setup and hold, on global-route parasitics. One
-# incremental route follows all three, because each takes minutes of rip-up at this size.
+# Repair slew and capacitance, then setup and hold, on global-route parasitics, then route
+# again from scratch. Inside an incremental route every hold buffer updated the routing grid,
+# which took seconds a buffer at this size.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
 report_step "repair_design"
 set_case_analysis 0 [get_ports scan_en]
@@ -33,8 +33,9 @@ repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_pas
 repair_timing -hold -hold_margin $hold_margin
 report_step "repair_timing"
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_timing.rpt
-report_step "incremental global route"
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/7_groute_congestion_timing.rpt
+report_step "second global route"
 
 # Report
 check_placement -verbose
