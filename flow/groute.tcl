@@ -21,17 +21,19 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $reports/7_groute_congestion.rpt
 report_step "global route"
 
-# Repair slew and capacitance, then setup and hold, on global-route parasitics, then route
-# again from scratch. Inside an incremental route every hold buffer updated the routing grid,
-# which took seconds a buffer at this size.
+# Repair slew and capacitance, then setup, on global-route parasitics. Hold is repaired on
+# placement parasitics: with global-route parasitics every hold buffer reroutes its nets,
+# which took seconds a buffer at this size. The design is then routed again from scratch.
 estimate_parasitics -global_routing
 repair_design
 report_step "repair_design"
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes
+report_step "setup repair"
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-report_step "repair_timing"
+report_step "hold repair"
 detailed_placement
 global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $reports/7_groute_congestion_timing.rpt
