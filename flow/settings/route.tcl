@@ -29,6 +29,11 @@ set hold_margin 5.0
 # Detailed routing
 set droute_end_iteration 64
 
-# Filler, smallest last
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Filler of both flavours, decaps first and the smallest last. Each flavour's implant needs
+# filler of its own kind.
+set filler_cells {}
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}
