@@ -126,8 +126,9 @@ global route and moved the replay pairs. The last column names the testbench run
      - The size table was corrected, the macros are clocked about 40 ps ahead of the
        register tree's mean arrival, and the core is sized from the first synthesis.
      - the run record "First synthesis and the lane count" (59,484 logic cells at
-       ``LANES`` = 4, which set the lane count). The hold-buffer count after the clock tree
-       is not yet measured, because no clock tree has been built
+       ``LANES`` = 4, which set the lane count). The clock tree stage inserted 7,382 hold
+       buffers (run r15, runs/netlist_names.rst), more than the estimate. Of r10's 7,950,
+       about 150 led to macro inputs and 3,869 to scan inputs (runs/clock_tree.rst)
    * - R12
      - A 32-bit gather with base 0x1000, index 0x40 in element 8 and ``dsp_stride`` left at
        0x100. A pass base that advanced by ``LANES``\*stride for a gather too would read

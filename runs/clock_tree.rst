@@ -69,10 +69,12 @@ SLVT share                             5.0%                4.7%
 Run time, 8 threads                    -                   845 s
 =====================================  ==================  ===================
 
-The hold buffers are more than R11's 3,400 to 5,100 for the macro inputs alone. The worst
-hold endpoints before repair were scan inputs (SI) of the stitched chains, whose neighbours
-can sit on different leaves and gated groups. No count of the buffers by endpoint kind was
-made. The hold margin in the flow is 5 ps, and the hold WNS of +2.3 ps is
+The hold buffers are more than R11's 3,400 to 5,100 for the macro inputs, but few of them
+serve the macros. Following each buffer to the pin it finally drives gave 3,869 at scan inputs
+(SI) of the stitched chains, whose neighbours can sit on different leaves and gated groups,
+3,045 at gate inputs, 883 at flop data inputs and about 150 at macro inputs. By location,
+about half of all the hold buffers sat in the 12 µm rows along the north and south edges,
+where the input ports are. The 40 ps macro lead keeps the macro inputs nearly free of them. The hold margin in the flow is 5 ps, and the hold WNS of +2.3 ps is
 after legalization.
 
 Not checked here: the port registers' spread about the mean at each corner, the clock slew

@@ -15,3 +15,9 @@ r09,c67aa01,scan stitching,4,,,,,,,,scan_chains.rst
 r10,525e7d9,clock tree,4,0.0015,0.000,0.0023,,,14565,,clock_tree.rst
 r11,ffdcb2f,global route (clock tree database),4,,,,50096,,,,global_route.rst
 r12,ffdcb2f,placement (replay pairs at W/4 and 3W/4),4,0.0026,0.000,0.0236,1865,,13448,,global_route.rst
+r13,ffdcb2f,function and logic checks on the clock tree database,4,,,,,,,,netlist_names.rst
+r14,856735e,function checks on the new netlist (floorplan),4,,,,,,,,netlist_names.rst
+r15,39a2462,placement,4,0.0080,0.000,0.0234,,,13151,,netlist_names.rst
+r15,39a2462,clock tree,4,0.0016,0.000,0.0027,,,14239,,netlist_names.rst
+r16,42bb1bc,global route,4,-0.0508,-1.145,-0.0270,7,,14404,,first_route.rst
+r17,42bb1bc,function and logic checks of the global-routed netlist,4,,,,,,,,first_route.rst

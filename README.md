@@ -11,15 +11,17 @@ register file on its own clock holds the enables, watermarks, status and counter
 The block is one flat level, `vlu`, built on ASAP7 at 800 MHz with 12 `fakeregfile_64x64`
 macros, by the project's own Yosys and OpenROAD scripts.
 
-![Placed layout: merge banks in blue, replay banks in red, cell density in grey and flops in green](runs/place_lanes4.png)
+![Placed layout: merge banks in blue, replay banks in red, cell density in grey and flops in green](runs/place_r15.png)
 
-The picture is the placed design of run r07 (runs/place_timing.rst), the CI placement of commit c67aa01, drawn by `make picture`.
+The picture is the placed design of run r15 (runs/netlist_names.rst, commit 39a2462), with the
+replay pairs between the merge pairs, drawn by `make picture`.
 
 ## Status
 
-This is the trial netlist: the full-size RTL, its testbench and models, the constraints and
-the flow through placement. Scan stitching, the clock tree, routing, GDS and the full
-sign-off run come next. The design is **not signed off**: no full `signoff run` has been made.
+This is the first pass toward a routed design. The flow runs from synthesis through scan
+stitching, the clock tree and global routing; detailed routing has been started, and no
+full `signoff run` has been made, so signoff/pending is still empty. The design is **not
+signed off**.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -27,32 +29,50 @@ sign-off run come next. The design is **not signed off**: no full `signoff run` 
 | Cache latency at full rate | up to 7 cycles | one request a cycle at latency 7 | bench `+test=long_latency`, f01, c67aa01 |
 | Fill notice to replayed request | at most 5 cycles | 3 cycles, 4 with the park bypass | bench `+test=fill_same_cycle`, f01, c67aa01 |
 | Size at first synthesis | about 50,000 cells | 59,484 logic cells at LANES = 4 | r01, 8ff67a8 |
-| Setup WNS at SS after placement | no worse than -62 ps | -1.8 ps (TNS -1.8 ps) | r07, c67aa01 |
-| SLVT share | at most 28% of cells | 5.0% after placement | r07, c67aa01 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | f01, c67aa01 |
-| Coverage (joins CI at RTL freeze) | 90% of lines and branches | passed | f00, b22cab5 |
+| Setup WNS at SS after placement | no worse than -62 ps | +8.0 ps (TNS 0) | r15, 39a2462 |
+| Setup and hold after the clock tree | met | +1.6 ps and +2.7 ps, placement parasitics | r15, 39a2462 |
+| Global route overflow | none | none in the first pass, 7 after repair | r16, 42bb1bc |
+| Setup and hold at global route | met | **-50.8 ps** (TNS -1,145 ps) and **-27.0 ps** | r16, 42bb1bc |
+| SLVT share | at most 28% of cells | 4.29% at global route (`make check-vt`) | r16, 42bb1bc |
+| No unknown control output after reset (Icarus) | none | none (`make check-reset-x`) | 99aba0c |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | r17, 42bb1bc |
+| Coverage | 90% of lines and branches | 100% of 654 lines and 212 branches | r17, 42bb1bc |
 | Replay protocol (Murphi) | no error or deadlock | both models pass, both faulty variants fail | `make model`, df77783 |
 
+The sign-off command's function and logic groups (design, bench, coverage, mutants, gatesim,
+size, equiv, rtl, structure, crossings) all pass on the netlist of the global-routed database
+(run r17, runs/first_route.rst), which the final database will share apart from filler. The
+timing, layout and deck groups have not been run.
+
+The design is one flat level, so flat timing across a hierarchy does not apply.
+
+RTL freeze is not declared yet: the full pass has not run to its end, and the setup miss at
+`l1_req_ready` may call for an RTL change. The outline that 52% starting utilization gives on
+the current netlist is a die of 196.128 µm by 124.200 µm (core 191.808 µm by 119.880 µm).
+
 Closed: the specification and interface, the replay-protocol models, the full-size RTL at
-`LANES = 4` (chosen at the first synthesis), the testbench with its twelve runs and the
-mutant check, the SDC for both modes, and the flow through placement with its early sign-off
-and floorplan checks.
+`LANES = 4`, the testbench with its twelve runs, the mutant and coverage checks (coverage now
+in CI), the SDC for both modes, scan stitching with its shift simulation, the clock tree
+stage, and a global route without overflow. The cases of the plan's second review (R12 to
+R14) have tests, and the floorplan moved the replay pairs between the merge pairs (R15).
 
 Open:
 
-- Clock tree (with the macros' clocks about 40 ps early), routing, GDS and the full sign-off
-  run in both modes and at every corner. The scan chains are stitched and pass the shift
-  simulation (`make scan`, `make check-scan`, run r09, runs/scan_chains.rst), but no later
-  stage uses them yet and their shift-mode timing is not checked. A stock clock tree on r07's placement
-  gave 375 ps of skew between the clock gates and the registers (run r08,
-  runs/cts_probe.rst).
-- Routing: a global route of r05's placement left 34 overflows, most of them below replay
-  pair 1 (run r06, runs/route_probe.rst); detailed routing has not been run.
-- The wakeup loop's path into the replay macros' read address has no margin after placement
-  (r05, r07). The plan clocks the macros about 40 ps early, so it will need about 40 ps more
-  once the clock tree is built.
+- Timing at global route (r16, runs/first_route.rst): setup misses by up to 50.8 ps from the
+  `l1_req_ready` port into the request queue and by up to 23 ps in the wakeup loop, hold by
+  up to 27 ps into the request queue, and about 480 pins exceed the 320 ps slew limit. The
+  stage repairs on the first route's parasitics only.
+- Detailed routing, filler, the final database and GDS (`make route`, `make final`,
+  `make gds`) have not finished a run, so the full `signoff run` (timing, layout, IR drop,
+  power, DRC and LVS in both modes) has not been made. `make signoff` is in place for it.
+- The clock tree stage (runs/clock_tree.rst, runs/netlist_names.rst) leaves some macro clock
+  pins 10 to 33 ps from their targets and twelve clock-gate groups 20 to 50 ps from the
+  register mean, and inserts 7,382 hold buffers, more than the plan's estimate.
+- The port registers' spread about the mean arrival and the clock slew limit are not yet
+  measured.
 - The size exceeds the plan's 50,000 cells at every lane count (runs/r01_first_synthesis.rst).
-- Five mutants survive the bench; runs/function_checks.rst says why each has no test yet.
+- Two mutants of the first set and three of the second survive (r17); runs/function_checks.rst
+  says why each has no test yet.
 - The known weaknesses listed in doc/specification.rst.
 
 ## Using the repository
@@ -67,21 +87,26 @@ The test command is:
 
     make ci
 
-It runs `signoff run signoff/vlu.toml --only lock,design,bench,mutants` beside the flow
-through placement (`make place`), then `signoff run signoff/vlu.toml --early` on the placed
-database and the floorplan check (`make check-floorplan`). `.ci/run` installs what it needs
-and calls it. On this 15-core machine it takes 20 to 25 minutes, most of it in timing-driven
-global placement.
+It runs `signoff run signoff/vlu.toml --only lock,design,bench,mutants,coverage` beside the
+flow through placement (`make place`), then `signoff run signoff/vlu.toml --early` on the
+placed database and the floorplan check (`make check-floorplan`). `.ci/run` installs what it
+needs and calls it. On this 15-core machine it takes 20 to 25 minutes, most of it in
+timing-driven global placement.
 
 | Command | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make pdn`, `make place` | one flow stage each, with a database in build/vlu/; a stage is redone when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make pdn`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make final`, `make gds` | one flow stage each, with a database in build/vlu/; a stage is redone when the content of its inputs changes |
+| `make signoff` | rebuilds everything to the GDS, then runs `signoff run signoff/vlu.toml` and the project's own checks below (hours, outside CI) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
-| `make scan`, `make check-scan` | stitches 16 chains on clk and 1 on pclk by location, and shifts a pattern through every chain of the netlist |
+| `make check-scan` | shifts a pattern through every chain of the stitched netlist |
+| `make check-reset-x` | simulates both resets in four states (Icarus) and fails on any unknown control output |
+| `make check-vt` | holds the SLVT share of a database's cells to 28% (`VT_DB=...`, default the final database) |
 | `make picture` | draws the placed layout (build/vlu/reports/4_place.png) |
 | `make bench` | `signoff run signoff/vlu.toml --only lock,design,bench` |
 | `make model` | the Murphi models of the replay protocol (outside CI, about 5 minutes) |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases in tests/cases/ from model/vlu_ref.py |
+
+Icarus Verilog (`iverilog`) and KLayout are needed for `make check-reset-x` and `make gds`.
 
 ## Contents
 
@@ -93,7 +118,7 @@ global placement.
 | tests/ | the case generator and its cases |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | the Yosys and OpenROAD scripts, one a stage, and their settings by stage |
-| scripts/ | CI, the floorplan check and the layout picture |
+| scripts/ | CI, the floorplan, scan, reset and threshold checks, and the layout pictures |
 | signoff/ | the sign-off configuration and the specification's locked limits |
 | doc/ | the specification, interface, replay protocol, design review and integration notes |
 | runs/ | the run table (runs.csv), one record a run that decided something, and the layout picture |
