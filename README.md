@@ -66,8 +66,9 @@ Open:
   `make gds`) have not finished a run, so the full `signoff run` (timing, layout, IR drop,
   power, DRC and LVS in both modes) has not been made. `make signoff` is in place for it.
 - The clock tree stage (runs/clock_tree.rst, runs/netlist_names.rst) leaves some macro clock
-  pins 10 to 33 ps from their targets and twelve clock-gate groups 20 to 50 ps from the
-  register mean, and inserts 7,382 hold buffers, more than the plan's estimate.
+  pins 10 to 33 ps from their targets and 19 of the 60 clock-gate groups 20 to 33 ps behind
+  the ungated registers' mean (r15), and inserts 7,382 hold buffers, more than the plan's
+  estimate.
 - The port registers' spread about the mean arrival and the clock slew limit are not yet
   measured.
 - The size exceeds the plan's 50,000 cells at every lane count (runs/r01_first_synthesis.rst).
