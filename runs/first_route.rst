@@ -36,11 +36,21 @@ the replay entries and the replay macros' read address, -23 to -14 ps). Hold mis
 396 ps against a 320 ps limit on about 480 pins.
 
 So the stage does not yet meet the rule of going to detailed routing only with timing nearly
-met. Detailed routing (``make route``) was started on this database as a probe of its run
-time and violations; its result, if any, is recorded in runs/runs.csv. What follows for the
-stage: a final repair of slew, setup and hold on the second route's parasitics, and the
-``l1_req_ready`` fan-out, which may need the queue's shift enable buffered near the port or
-an RTL change with a reason from this report.
+met. Detailed routing (``make route``, run r18) was started on this database anyway, as a
+probe of its run time and memory at 14 threads. Its first pass reached 90% in 38 minutes with
+27,977 violations counted so far and 27 GB in use, and the session ended it there:
+
+.. code-block:: text
+
+   Completing 80% with 27977 violations.
+   elapsed time = 00:32:06, memory = 26698.58 (MB).
+   Completing 90% with 27977 violations.
+   elapsed time = 00:37:47, memory = 26649.89 (MB).
+
+What follows for the stage: a final repair of slew, setup and hold on the second route's
+parasitics, and the ``l1_req_ready`` fan-out, which may need the queue's shift enable
+buffered near the port or an RTL change with a reason from this report. Detailed routing then
+needs a session of its own, started early, since the first pass alone takes about 40 minutes.
 
 Detailed routing first stopped in ``filler_placement``:
 

@@ -21,3 +21,4 @@ r15,39a2462,placement,4,0.0080,0.000,0.0234,,,13151,,netlist_names.rst
 r15,39a2462,clock tree,4,0.0016,0.000,0.0027,,,14239,,netlist_names.rst
 r16,42bb1bc,global route,4,-0.0508,-1.145,-0.0270,7,,14404,,first_route.rst
 r17,42bb1bc,function and logic checks of the global-routed netlist,4,,,,,,,,first_route.rst
+r18,8f96731,detailed route (first pass stopped at 90%),4,,,,,27977,,,first_route.rst
