@@ -21,9 +21,12 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $reports/7_groute_congestion.rpt
 report_step "global route"
 
-# Repair slew and capacitance, then setup, on global-route parasitics. Hold is repaired on
-# placement parasitics: with global-route parasitics every hold buffer reroutes its nets,
-# which took seconds a buffer at this size. The design is then routed again from scratch.
+# Pass 1: repair slew and capacitance, then setup, on the first route's parasitics. Hold is
+# repaired on placement parasitics, since with global-route parasitics every hold buffer
+# reroutes its nets, which took seconds a buffer on the full clock tree database. Hold
+# buffers may not take a setup path below hold_setup_margin, the setup loss that the second
+# route showed on run r16 (the l1_req_ready paths into the request queue share their D pins
+# with the short paths from the probe FIFO).
 estimate_parasitics -global_routing
 repair_design
 report_step "repair_design"
@@ -31,13 +34,42 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes
 report_step "setup repair"
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 report_step "hold repair"
 detailed_placement
+
+# Pass 2: route again from scratch with the hold buffers in place
 global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $reports/7_groute_congestion_timing.rpt
 report_step "second global route"
+
+# Pass 3: a last repair on the second route's parasitics. Only the nets that the repair and
+# the legalization change are routed again. Hold is repaired on these parasitics when few
+# endpoints miss, and on placement parasitics otherwise, for the reason above.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+puts "Slew violations before the last repair: [sta::max_slew_violation_count]"
+global_route -start_incremental
+repair_design
+report_step "last repair_design"
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes
+report_step "last setup repair"
+unset_case_analysis [get_ports scan_en]
+set hold_misses [sta::endpoint_violation_count min]
+puts "Hold endpoints missing on the second route's parasitics: $hold_misses"
+if {$hold_misses > $last_hold_endpoint_limit} {
+    estimate_parasitics -placement
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+report_step "last hold repair"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_last.rpt
+report_step "last global route"
 
 # Report
 check_placement -verbose
@@ -56,8 +88,8 @@ report_path_groups $reports/7_groute_path_groups.rpt
 # Fail on overflow after the database is written, so that the congestion can be inspected
 write_db $build_dir/7_groute.odb
 set overflow 0
-if {[file exists $reports/7_groute_congestion_timing.rpt]} {
-    set stream [open $reports/7_groute_congestion_timing.rpt]
+if {[file exists $reports/7_groute_congestion_last.rpt]} {
+    set stream [open $reports/7_groute_congestion_last.rpt]
     set overflow [llength [regexp -all -inline {violation type: Horizontal congestion|violation type: Vertical congestion} [read $stream]]]
     close $stream
 }

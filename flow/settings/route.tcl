@@ -25,6 +25,13 @@ set congestion_iterations 5
 set repair_tns_percent 100
 set repair_max_passes 100
 set hold_margin 5.0
+# Setup slack that the first hold repair keeps (ps), for the loss from placement to route
+# parasitics; the l1_req_ready paths lost about 50 ps between the repairs and the second
+# route on run r16
+set hold_setup_margin 50.0
+# The last hold repair runs on global-route parasitics with at most this many hold endpoints
+# missing, since each hold buffer then reroutes its nets (seconds a buffer at this size)
+set last_hold_endpoint_limit 400
 
 # Detailed routing
 set droute_end_iteration 64
