@@ -30,11 +30,13 @@ SCAN_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) flow/settings/floorplan.tcl flow
 CTS_INPUTS := $(BUILD)/5_scan.odb $(PLATFORM) $(SDC) flow/settings/cts.tcl flow/cts.tcl flow/reports.tcl
 GROUTE_INPUTS := $(BUILD)/6_cts.odb $(PLATFORM) $(SDC) flow/settings/route.tcl flow/groute.tcl flow/reports.tcl
 DROUTE_INPUTS := $(BUILD)/7_groute.odb $(PLATFORM) flow/settings/route.tcl flow/droute.tcl
-FINAL_INPUTS := $(BUILD)/8_route.odb $(PLATFORM) flow/settings/route.tcl flow/final.tcl
+EXTRACT_INPUTS := $(PLATFORM) $(SDC) flow/settings/route.tcl flow/extract.tcl flow/reports.tcl
+ECO_INPUTS := $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(PLATFORM) $(SDC) flow/settings/route.tcl flow/eco.tcl
+FINAL_INPUTS := $(BUILD)/8_eco.odb $(PLATFORM) flow/settings/route.tcl flow/final.tcl
 
-.PHONY: flow synth floorplan pdn place scan cts groute route final gds signoff check-floorplan check-scan picture model bench ci clean FORCE
+.PHONY: flow synth floorplan pdn place scan cts groute route eco final gds signoff check-floorplan check-scan picture routed-picture model bench ci clean FORCE
 
-flow: gds
+flow: gds $(BUILD)/9_final.spef
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -44,7 +46,8 @@ scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
-final: $(BUILD)/9_final.odb
+eco: $(BUILD)/8_eco.odb
+final: $(BUILD)/9_final.odb $(BUILD)/9_final.spef
 gds: $(BUILD)/9_final.gds
 
 # Stamp each stage with a hash of its inputs' contents, rewritten only when the hash changes,
@@ -62,7 +65,10 @@ $(BUILD)/5_scan.inputs: $(SCAN_INPUTS)
 $(BUILD)/6_cts.inputs: $(CTS_INPUTS)
 $(BUILD)/7_groute.inputs: $(GROUTE_INPUTS)
 $(BUILD)/8_route.inputs: $(DROUTE_INPUTS)
+$(BUILD)/8_route_rc.inputs: $(BUILD)/8_route.odb $(EXTRACT_INPUTS)
+$(BUILD)/8_eco.inputs: $(ECO_INPUTS)
 $(BUILD)/9_final.inputs: $(FINAL_INPUTS)
+$(BUILD)/9_final_rc.inputs: $(BUILD)/9_final.odb $(EXTRACT_INPUTS)
 
 # Run one stage with its log and its run time
 define stage
@@ -98,8 +104,19 @@ $(BUILD)/7_groute.odb: $(BUILD)/7_groute.inputs
 $(BUILD)/8_route.odb: $(BUILD)/8_route.inputs
 	$(call stage,8_route,$(OPENROAD) flow/droute.tcl)
 
+# Extraction and routed timing of the detailed route, in a session of its own
+$(BUILD)/8_route.spef: $(BUILD)/8_route_rc.inputs
+	$(call stage,8_route_rc,env EXTRACT_STAGE=8_route $(OPENROAD) flow/extract.tcl)
+
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco.inputs
+	$(call stage,8_eco,env ECO_LOG=$(BUILD)/logs/8_eco.log $(OPENROAD) flow/eco.tcl)
+
 $(BUILD)/9_final.odb: $(BUILD)/9_final.inputs
 	$(call stage,9_final,$(OPENROAD) flow/final.tcl)
+
+# Extraction and routed timing of the final database
+$(BUILD)/9_final.spef: $(BUILD)/9_final_rc.inputs
+	$(call stage,9_final_rc,env EXTRACT_STAGE=9_final $(OPENROAD) flow/extract.tcl)
 
 # Stream the final DEF with the cells' layouts. The macro has no layout in the kit, so its
 # cell stays empty; a KLayout technology with the LEFs named from the DEF's folder is made
@@ -141,10 +158,15 @@ picture: $(BUILD)/4_place.odb
 		$(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	python3 scripts/layout_picture.py $(BUILD)/reports/4_place.dump $(BUILD)/reports/4_place.png
 
+# Draw the routed layout from the GDS with the kit's layer colours
+routed-picture: $(BUILD)/9_final.gds
+	klayout -zz -rd gds=$< -rd lyp=$(ASAP7)/KLayout/asap7.lyp -rd png=$(BUILD)/reports/9_final.png \
+		-r scripts/gds_picture.py > $(BUILD)/logs/routed_picture.log 2>&1
+
 # Rebuild everything to GDS, run every sign-off check and the project's own checks. Each
 # step runs even when an earlier one fails, and the exit status says whether any failed.
 .PHONY: signoff
-signoff: $(BUILD)/9_final.gds $(BUILD)/4_place.odb
+signoff: $(BUILD)/9_final.gds $(BUILD)/9_final.spef $(BUILD)/4_place.odb
 	@status=0; \
 	signoff run signoff/vlu.toml -j 4 || status=1; \
 	$(MAKE) check-floorplan || status=1; \

@@ -3,7 +3,7 @@
 source flow/settings/route.tcl
 source flow/platform.tcl
 set_thread_count $route_threads
-read_db $build_dir/8_route.odb
+read_db $build_dir/8_eco.odb
 setup_design
 set reports $build_dir/reports
 file mkdir $reports

@@ -2,10 +2,14 @@ include = "signoff/vlu.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; another may be named with -D build=FOLDER
+[vars]
+build = "build/vlu"
+
 [files]
-synth = "build/vlu/1_synth.v"
-odb = "build/vlu/9_final.odb"
-gds = "build/vlu/9_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/9_final.odb"
+gds = "$build/9_final.gds"
 
 # Modes
 [[mode]]
