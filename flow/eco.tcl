@@ -72,12 +72,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 repair_design
 report_step "repair_design"
+puts "Slew and capacitance violations left: [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count]"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes
 report_step "setup repair"
+# What the repair believes: new nets have no extracted parasitics until the next extraction
+report_worst_slack -max -digits 1
+report_tns -digits 1
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 report_step "hold repair"
+report_worst_slack -min -digits 1
 
 # Legalize only the new and resized cells: the others are locked while the placer runs
 set locked {}
@@ -117,6 +122,8 @@ report_step "incremental global route"
 filler_placement $filler_cells
 global_connect
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# Keep the repaired database before routing, for a restart of the route alone
+write_db $build_dir/8_eco_placed.odb
 # The router can stop on a pin that has lost its access point beside a new or moved cell
 # (DRT-1231), on a net that the ECO did not touch. That net's wires are then cleared too, and
 # the route runs again.
