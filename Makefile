@@ -32,7 +32,10 @@ GROUTE_INPUTS := $(BUILD)/6_cts.odb $(PLATFORM) $(SDC) flow/settings/route.tcl f
 DROUTE_INPUTS := $(BUILD)/7_groute.odb $(PLATFORM) flow/settings/route.tcl flow/droute.tcl
 EXTRACT_INPUTS := $(PLATFORM) $(SDC) flow/settings/route.tcl flow/extract.tcl flow/reports.tcl
 ECO_INPUTS := $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(PLATFORM) $(SDC) flow/settings/route.tcl flow/eco.tcl
-FINAL_INPUTS := $(BUILD)/8_eco.odb $(PLATFORM) flow/settings/route.tcl flow/final.tcl
+# The final views come from the ECO. FINAL_FROM=8_route takes them from the detailed route as
+# it stands, to judge a routed database before its ECO.
+FINAL_FROM ?= 8_eco
+FINAL_INPUTS := $(BUILD)/$(FINAL_FROM).odb $(PLATFORM) flow/settings/route.tcl flow/final.tcl
 
 .PHONY: flow synth floorplan pdn place scan cts groute route eco final gds signoff check-floorplan check-scan picture routed-picture model bench ci clean FORCE
 
@@ -112,7 +115,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.inputs
 	$(call stage,8_eco,env ECO_LOG=$(BUILD)/logs/8_eco.log $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/9_final.odb: $(BUILD)/9_final.inputs
-	$(call stage,9_final,$(OPENROAD) flow/final.tcl)
+	$(call stage,9_final,env FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl)
 
 # Extraction and routed timing of the final database
 $(BUILD)/9_final.spef: $(BUILD)/9_final_rc.inputs

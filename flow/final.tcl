@@ -3,7 +3,11 @@
 source flow/settings/route.tcl
 source flow/platform.tcl
 set_thread_count $route_threads
-read_db $build_dir/8_eco.odb
+set source_stage 8_eco
+if {[info exists ::env(FINAL_FROM)]} {
+    set source_stage $::env(FINAL_FROM)
+}
+read_db $build_dir/$source_stage.odb
 setup_design
 set reports $build_dir/reports
 file mkdir $reports
