@@ -161,9 +161,11 @@ picture: $(BUILD)/4_place.odb
 		$(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	python3 scripts/layout_picture.py $(BUILD)/reports/4_place.dump $(BUILD)/reports/4_place.png
 
-# Draw the routed layout from the GDS with the kit's layer colours
-routed-picture: $(BUILD)/9_final.gds
-	klayout -zz -rd gds=$< -rd lyp=$(ASAP7)/KLayout/asap7.lyp -rd png=$(BUILD)/reports/9_final.png \
+# Draw the routed layout from the GDS that is built. It rebuilds nothing, so that it can run
+# beside a stage that is remaking the GDS's sources.
+routed-picture:
+	@test -f $(BUILD)/9_final.gds || { echo "No $(BUILD)/9_final.gds: run make gds first"; exit 1; }
+	klayout -zz -rd gds=$(BUILD)/9_final.gds -rd lyp=$(ASAP7)/KLayout/asap7.lyp -rd png=$(BUILD)/reports/9_final.png \
 		-r scripts/gds_picture.py > $(BUILD)/logs/routed_picture.log 2>&1
 
 # Rebuild everything to GDS, run every sign-off check and the project's own checks. Each
