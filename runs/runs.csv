@@ -22,3 +22,9 @@ r15,39a2462,clock tree,4,0.0016,0.000,0.0027,,,14239,,netlist_names.rst
 r16,42bb1bc,global route,4,-0.0508,-1.145,-0.0270,7,,14404,,first_route.rst
 r17,42bb1bc,function and logic checks of the global-routed netlist,4,,,,,,,,first_route.rst
 r18,8f96731,detailed route (first pass stopped at 90%),4,,,,,27977,,,first_route.rst
+r19,28f8723,global route,4,-0.0476,-1.442,-0.0102,0,,14512,,first_full_pass.rst
+r20,28f8723,detailed route,4,,,,,0,14512,,first_full_pass.rst
+r21,e20fc3d,routed extraction (before the ECO),4,-0.1486,-16.606,-0.0141,,0,14512,,first_full_pass.rst
+r22,pre-e20fc3d,routed ECO (stopped by DRT-1231),4,,,,,,,,first_full_pass.rst
+r23,0aacc68,routed ECO (repair done; route unfinished),4,,,,,,,,first_full_pass.rst
+r24,88a0fc0,full sign-off run on the routed database before its ECO,4,-0.1486,-16.990,-0.0090,,0,,,first_full_pass.rst

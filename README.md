@@ -11,17 +11,20 @@ register file on its own clock holds the enables, watermarks, status and counter
 The block is one flat level, `vlu`, built on ASAP7 at 800 MHz with 12 `fakeregfile_64x64`
 macros, by the project's own Yosys and OpenROAD scripts.
 
-![Placed layout: merge banks in blue, replay banks in red, cell density in grey and flops in green](runs/place_r15.png)
+![Routed layout: M4 blue, M5 red, M6 green, M7 orange](runs/route_r20.png)
 
-The picture is the placed design of run r15 (runs/netlist_names.rst, commit 39a2462), with the
-replay pairs between the merge pairs, drawn by `make picture`.
+The picture is the routed design of run r20 (runs/first_full_pass.rst, commit 28f8723),
+drawn from its GDS by `make routed-picture`. M7 is busiest over the two replay pairs.
 
 ## Status
 
-This is the first pass toward a routed design. The flow runs from synthesis through scan
-stitching, the clock tree and global routing; detailed routing has been started, and no
-full `signoff run` has been made, so signoff/pending is still empty. The design is **not
-signed off**.
+The first full pass has run: the design was routed without violations, streamed to GDS and
+judged by a full `signoff run` (run r24, runs/first_full_pass.rst). Its verdict was
+**SIGNOFF FAIL**: setup, hold, slew, clock slew and IR drop miss. The design is **not signed
+off**. signoff/pending lists every failing item with its figure; the clock slew rows were
+added after the run, which is why it read FAIL and not OPEN. The run judged the routed
+database before its ECO (`make FINAL_FROM=8_route final gds`), since the ECO's route had not
+finished.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -29,51 +32,65 @@ signed off**.
 | Cache latency at full rate | up to 7 cycles | one request a cycle at latency 7 | bench `+test=long_latency`, f01, c67aa01 |
 | Fill notice to replayed request | at most 5 cycles | 3 cycles, 4 with the park bypass | bench `+test=fill_same_cycle`, f01, c67aa01 |
 | Size at first synthesis | about 50,000 cells | 59,484 logic cells at LANES = 4 | r01, 8ff67a8 |
-| Setup WNS at SS after placement | no worse than -62 ps | +8.0 ps (TNS 0) | r15, 39a2462 |
-| Setup and hold after the clock tree | met | +1.6 ps and +2.7 ps, placement parasitics | r15, 39a2462 |
-| Global route overflow | none | none in the first pass, 7 after repair | r16, 42bb1bc |
-| Setup and hold at global route | met | **-50.8 ps** (TNS -1,145 ps) and **-27.0 ps** | r16, 42bb1bc |
-| SLVT share | at most 28% of cells | 4.29% at global route (`make check-vt`) | r16, 42bb1bc |
+| Setup at SS, routed | met | **-148.6 ps**, 518 endpoints | r24, 88a0fc0 |
+| Hold at FF, routed | met | **-9.0 ps**, 9 endpoints | r24, 88a0fc0 |
+| Slew | 320 ps | **3,128 pins over** at SS, up to 460 ps | r24, 88a0fc0 |
+| Clock slew at TT | at most 60 ps | **75.0 ps** at 5 of 14,042 clock pins | r24, 88a0fc0 |
+| Port registers about the mean arrival | 62.5 ps (5%) | 61.2 ps at SS | r24, 88a0fc0 |
+| Power on the workload | no limit | 102.08 mW | r24, 88a0fc0 |
+| Static IR drop | at most 2.5% per rail | **3.78%** on VDD, 3.62% on VSS | r24, 88a0fc0 |
+| Detailed route | no violation | 0 violations, 0 antenna violations | r20, 28f8723 |
+| SLVT share | at most 28% of cells | 4.22% (`make check-vt`) | r24, 88a0fc0 |
 | No unknown control output after reset (Icarus) | none | none (`make check-reset-x`) | 99aba0c |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | r17, 42bb1bc |
-| Coverage | 90% of lines and branches | 100% of 654 lines and 212 branches | r17, 42bb1bc |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | r24, 88a0fc0 |
+| Coverage | 90% of lines and branches | 100%, nothing uncovered | r24, 88a0fc0 |
 | Replay protocol (Murphi) | no error or deadlock | both models pass, both faulty variants fail | `make model`, df77783 |
 
-The sign-off command's function and logic groups (design, bench, coverage, mutants, gatesim,
-size, equiv, rtl, structure, crossings) all pass on the netlist of the global-routed database
-(run r17, runs/first_route.rst), which the final database will share apart from filler. The
-timing, layout and deck groups have not been run.
+Passed in r24: lock, placement, size, structure, grid, macros, design, crossings, equiv, lvs,
+parasitics, corners, coverage, power, bench, routing, rtl, gatesim, drc (on 52 of 260
+windows), mutants, exceptions, constrained, sdc and goals. The project's own checks (scan shift on the final netlist, reset in
+four states, SLVT share, floorplan) pass on the same database.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
-RTL freeze is not declared yet: the full pass has not run to its end, and the setup miss at
-`l1_req_ready` may call for an RTL change. The outline that 52% starting utilization gives on
-the current netlist is a die of 196.128 µm by 124.200 µm (core 191.808 µm by 119.880 µm).
+RTL freeze is declared at commit c67aa01, the last commit that changed rtl/. Its outline,
+which 52% starting utilization gave on the final netlist, is a die of 196.128 µm by
+124.200 µm (core 191.808 µm by 119.880 µm). From here on an RTL change needs a reason from a
+report, a review or a failing test, given in its commit and its run record. No RTL change
+was made on this pass. Its setup misses come from routed wire capacitance that the flow's
+repairs did not see (r21), so the fix starts in the flow; should the wakeup loop still miss
+with a calibrated flow, an RTL change there will carry that report as its reason.
 
 Closed: the specification and interface, the replay-protocol models, the full-size RTL at
-`LANES = 4`, the testbench with its twelve runs, the mutant and coverage checks (coverage now
-in CI), the SDC for both modes, scan stitching with its shift simulation, the clock tree
-stage, and a global route without overflow. The cases of the plan's second review (R12 to
-R14) have tests, and the floorplan moved the replay pairs between the merge pairs (R15).
+`LANES = 4`, the testbench with its twelve runs, the mutant and coverage checks (coverage in
+CI), the SDC for both modes, scan stitching with its shift simulation, the clock tree stage,
+global and detailed routing without overflow or violations, the GDS, and the function, logic,
+LVS, routing, placement, grid, macro and power checks of the sign-off command.
 
 Open:
 
-- Timing at global route (r16, runs/first_route.rst): setup misses by up to 50.8 ps from the
-  `l1_req_ready` port into the request queue and by up to 23 ps in the wakeup loop, hold by
-  up to 27 ps into the request queue, and about 480 pins exceed the 320 ps slew limit. The
-  stage repairs on the first route's parasitics only.
-- Detailed routing, filler, the final database and GDS (`make route`, `make final`,
-  `make gds`) have not finished a run, so the full `signoff run` (timing, layout, IR drop,
-  power, DRC and LVS in both modes) has not been made. `make signoff` is in place for it.
+- Setup at SS misses by 148.6 ps after extraction, against 47.6 ps at global route. The
+  extracted wire capacitance is about 25% above the flow's estimate, so the repairs before
+  routing sized the wakeup loop, the extract network and the age matrix for lighter wires.
+  The next step is to calibrate the flow's layer RC to the extraction rules.
+- The routed ECO (`make eco`, run r23) repaired slew, setup and hold on the routed SPEF, but
+  its route stopped on a pin without access point (DRT-1231) after 54 minutes and was still
+  in its second attempt when the pass was recorded. It has not been extracted or judged, and
+  `make signoff`, which takes the final views from it, has not run through.
+- Hold at FF misses by 9.0 ps from `l1_rsp_data[26]` and by 1.8 ps or less on eight
+  internal paths, and 3,128 pins exceed the slew limit at SS.
+- The clock slew at TT is 75.0 ps against 60 ps at five `u_merge.xbar_data` flops, and the
+  port registers of `clk` spread 61.2 ps from the mean arrival, within the sign-off limit
+  but over the 30 ps that the clock tree stage aims at.
+- Static IR drop is 3.78% against 2.5%, worst at merge bank 6's macro. The cause has not been
+  analysed.
 - The clock tree stage (runs/clock_tree.rst, runs/netlist_names.rst) leaves some macro clock
   pins 10 to 33 ps from their targets and 19 of the 60 clock-gate groups 20 to 33 ps behind
   the ungated registers' mean (r15), and inserts 7,382 hold buffers, more than the plan's
   estimate.
-- The port registers' spread about the mean arrival and the clock slew limit are not yet
-  measured.
-- The size exceeds the plan's 50,000 cells at every lane count (runs/r01_first_synthesis.rst).
-- Two mutants of the first set and three of the second survive (r17); runs/function_checks.rst
+- Two mutants of the first set and three of the second survive (r24); runs/function_checks.rst
   says why each has no test yet.
+- The size exceeds the plan's 50,000 cells at every lane count (runs/r01_first_synthesis.rst).
 - The known weaknesses listed in doc/specification.rst.
 
 ## Using the repository
@@ -96,13 +113,17 @@ timing-driven global placement.
 
 | Command | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make pdn`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make final`, `make gds` | one flow stage each, with a database in build/vlu/; a stage is redone when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make pdn`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | one flow stage each, with a database in build/vlu/; a stage is redone when the content of its inputs changes |
+| `make eco` | extracts the routed database (8_route.spef), repairs it on that SPEF and routes the changed nets again (8_eco.odb) |
+| `make final` | the final database, DEF, netlist and SPEF, from the ECO; `FINAL_FROM=8_route` takes the detailed route as it stands |
 | `make signoff` | rebuilds everything to the GDS, then runs `signoff run signoff/vlu.toml` and the project's own checks below (hours, outside CI) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-scan` | shifts a pattern through every chain of the stitched netlist |
 | `make check-reset-x` | simulates both resets in four states (Icarus) and fails on any unknown control output |
 | `make check-vt` | holds the SLVT share of a database's cells to 28% (`VT_DB=...`, default the final database) |
 | `make picture` | draws the placed layout (build/vlu/reports/4_place.png) |
+| `make routed-picture` | draws M4 to M7 of the final GDS (build/vlu/reports/9_final.png) |
+| `signoff run signoff/vlu.toml -D build=DIR` | judges the views of another build folder |
 | `make bench` | `signoff run signoff/vlu.toml --only lock,design,bench` |
 | `make model` | the Murphi models of the replay protocol (outside CI, about 5 minutes) |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases in tests/cases/ from model/vlu_ref.py |
