@@ -32,9 +32,9 @@ GROUTE_INPUTS := $(BUILD)/6_cts.odb $(PLATFORM) $(SDC) flow/settings/route.tcl f
 DROUTE_INPUTS := $(BUILD)/7_groute.odb $(PLATFORM) flow/settings/route.tcl flow/droute.tcl
 EXTRACT_INPUTS := $(PLATFORM) $(SDC) flow/settings/route.tcl flow/extract.tcl flow/reports.tcl
 ECO_INPUTS := $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(PLATFORM) $(SDC) flow/settings/route.tcl flow/eco.tcl
-# The final views come from the ECO. FINAL_FROM=8_route takes them from the detailed route as
-# it stands, to judge a routed database before its ECO.
-FINAL_FROM ?= 8_eco
+# The final views come from the detailed route as it stands. FINAL_FROM=8_eco takes them from
+# the ECO, whose route has not yet run through (DRT-1231 on an untouched pin).
+FINAL_FROM ?= 8_route
 FINAL_INPUTS := $(BUILD)/$(FINAL_FROM).odb $(PLATFORM) flow/settings/route.tcl flow/final.tcl
 
 .PHONY: flow synth floorplan pdn place scan cts groute route eco final gds signoff check-floorplan check-scan picture routed-picture model bench ci clean FORCE

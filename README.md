@@ -23,8 +23,7 @@ judged by a full `signoff run` (run r24, runs/first_full_pass.rst). Its verdict 
 **SIGNOFF FAIL**: setup, hold, slew, clock slew and IR drop miss. The design is **not signed
 off**. signoff/pending lists every failing item with its figure; the clock slew rows were
 added after the run, which is why it read FAIL and not OPEN. The run judged the routed
-database before its ECO (`make FINAL_FROM=8_route final gds`), since the ECO's route had not
-finished.
+database before its ECO (`make final gds`), since the ECO's route had not finished.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -75,8 +74,8 @@ Open:
   The next step is to calibrate the flow's layer RC to the extraction rules.
 - The routed ECO (`make eco`, run r23) repaired slew, setup and hold on the routed SPEF, but
   its route stopped on a pin without access point (DRT-1231) after 54 minutes and was still
-  in its second attempt when the pass was recorded. It has not been extracted or judged, and
-  `make signoff`, which takes the final views from it, has not run through.
+  in its second attempt when the pass was recorded. It has not been extracted or judged, so
+  the final views come from the detailed route until it runs through (`FINAL_FROM=8_eco`).
 - Hold at FF misses by 9.0 ps from `l1_rsp_data[26]` and by 1.8 ps or less on eight
   internal paths, and 3,128 pins exceed the slew limit at SS.
 - The clock slew at TT is 75.0 ps against 60 ps at five `u_merge.xbar_data` flops, and the
@@ -115,7 +114,7 @@ timing-driven global placement.
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | one flow stage each, with a database in build/vlu/; a stage is redone when the content of its inputs changes |
 | `make eco` | extracts the routed database (8_route.spef), repairs it on that SPEF and routes the changed nets again (8_eco.odb) |
-| `make final` | the final database, DEF, netlist and SPEF, from the ECO; `FINAL_FROM=8_route` takes the detailed route as it stands |
+| `make final` | the final database, DEF, netlist and SPEF, from the detailed route as it stands; `FINAL_FROM=8_eco` takes them from the ECO |
 | `make signoff` | rebuilds everything to the GDS, then runs `signoff run signoff/vlu.toml` and the project's own checks below (hours, outside CI) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-scan` | shifts a pattern through every chain of the stitched netlist |
