@@ -181,8 +181,8 @@ Sign-off (r24)
 --------------
 
 The full ``signoff run signoff/vlu.toml -j 6 --record`` (commit 88a0fc0) judged the routed
-database before its ECO, written by ``make FINAL_FROM=8_route final gds`` (now the default), while the ECO ran
-beside it.
+database before its ECO, written by ``make FINAL_FROM=8_route final gds`` (now the
+default), while the ECO ran beside it.
 
 =============  ======  ==========================================================
 Check          Result  Figure or note
