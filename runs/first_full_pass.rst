@@ -166,7 +166,7 @@ iteration with 17,054 violations counted, on the same pin as r22:
    [INFO DRT-0165] Start pin access.
 
 The stage cleared that net's wires and began its second attempt in the same session, which
-was still running when this record was written, so r23 has no routed result. Since the
+was stopped unfinished to free the machine, so r23 has no routed result. Since the
 router stops at the first such pin after most of an iteration, each attempt costs about an
 hour at this size. The next try should clear, before the first attempt, the wires of every
 net on a cell beside a new or moved cell, and restart from 8_eco_placed.odb.

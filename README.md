@@ -14,7 +14,8 @@ macros, by the project's own Yosys and OpenROAD scripts.
 ![Routed layout: M4 blue, M5 red, M6 green, M7 orange](runs/route_r20.png)
 
 The picture is the routed design of run r20 (runs/first_full_pass.rst, commit 28f8723),
-drawn from its GDS by `make routed-picture`. M7 is busiest over the two replay pairs.
+drawn from its GDS by `make routed-picture`. M7 carries dense vertical wiring in two columns
+of the north half.
 
 ## Status
 
@@ -47,8 +48,9 @@ database before its ECO (`make final gds`), since the ECO's route had not finish
 
 Passed in r24: lock, placement, size, structure, grid, macros, design, crossings, equiv, lvs,
 parasitics, corners, coverage, power, bench, routing, rtl, gatesim, drc (on 52 of 260
-windows), mutants, exceptions, constrained, sdc and goals. The project's own checks (scan shift on the final netlist, reset in
-four states, SLVT share, floorplan) pass on the same database.
+windows), mutants, exceptions, constrained, sdc and goals. The project's own checks (scan
+shift on the final netlist, reset in four states, SLVT share, floorplan) pass on the same
+database.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -73,8 +75,8 @@ Open:
   routing sized the wakeup loop, the extract network and the age matrix for lighter wires.
   The next step is to calibrate the flow's layer RC to the extraction rules.
 - The routed ECO (`make eco`, run r23) repaired slew, setup and hold on the routed SPEF, but
-  its route stopped on a pin without access point (DRT-1231) after 54 minutes and was still
-  in its second attempt when the pass was recorded. It has not been extracted or judged, so
+  its route stopped on a pin without access point (DRT-1231) after 54 minutes, and its
+  second attempt was stopped unfinished to free the machine. It has not been extracted or judged, so
   the final views come from the detailed route until it runs through (`FINAL_FROM=8_eco`).
 - Hold at FF misses by 9.0 ps from `l1_rsp_data[26]` and by 1.8 ps or less on eight
   internal paths, and 3,128 pins exceed the slew limit at SS.
