@@ -97,3 +97,9 @@ min = 2808.0
 [[goal]]
 figure = "bench_hit_groups_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: a die of 196.128 um by 124.200 um
+[[goal]]
+figure = "die_area_um2"
+min = 24350.0
+max = 24360.0
