@@ -7,6 +7,9 @@ if {[info exists ::env(BUILD_DIR)]} {
     set build_dir $::env(BUILD_DIR)
 }
 set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+    set threads $::env(FLOW_THREADS)
+}
 
 # Platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
