@@ -9,10 +9,10 @@ $(error FLOW_HOME must point at the OpenROAD flow scripts, which hold the ASAP7 
 endif
 
 DESIGN := vlu
-BUILD := build/$(DESIGN)
+BUILD ?= build/$(DESIGN)
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
-PLATFORM := flow/settings/common.tcl flow/platform.tcl
+PLATFORM := flow/settings/common.tcl flow/settings/layer_rc.csv flow/platform.tcl
 
 export BUILD_DIR := $(BUILD)
 export RTL_FILES := $(RTL)

@@ -16,7 +16,7 @@ report_step "filler"
 
 # Route on the global route's guides
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $reports/8_route_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+detailed_route -output_drc $reports/8_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $droute_end_iteration -verbose 1
 report_step "detailed route"
 
 # Fail on open nets or antenna violations left over

@@ -28,7 +28,7 @@ report_step "global route"
 # route showed on run r16 (the l1_req_ready paths into the request queue share their D pins
 # with the short paths from the probe FIFO).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_step "repair_design"
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
@@ -54,7 +54,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 puts "Slew violations before the last repair: [sta::max_slew_violation_count]"
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_step "last repair_design"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes

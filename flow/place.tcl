@@ -48,7 +48,7 @@ unset_case_analysis [get_ports scan_en]
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_tie_fanout -separation $tie_separation [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_high 1]
 report_step "repair_design"

@@ -54,12 +54,32 @@ foreach corner $lib_corners {
 }
 
 
-# Bar cells and set wire parasitics once a design is loaded. M8 and M9 get the extraction
-# rules' resistance, which the platform leaves out.
+# Bar cells and set wire parasitics once a design is loaded. The platform's table gives the
+# via resistances; the layers and the wire estimates come from the project's calibrated table,
+# which M8 and M9 join with the extraction rules' resistance.
 proc setup_design {} {
-    global dont_use platform_dir
+    global dont_use platform_dir layer_rc_file
     set_dont_use $dont_use
     source $platform_dir/setRC.tcl
-    set_layer_rc -layer M8 -resistance 8.4e-3
-    set_layer_rc -layer M9 -resistance 8.9e-3
+    set stream [open $layer_rc_file]
+    while {[gets $stream header] >= 0 && [string match "#*" $header]} {}
+    if {$header ne "layer,resistance,capacitance"} {
+        error "$layer_rc_file: unexpected header '$header'"
+    }
+    while {[gets $stream line] >= 0} {
+        lassign [split $line ,] layer resistance capacitance
+        switch $layer {
+            signal - clock {
+                set_wire_rc -$layer -resistance $resistance -capacitance $capacitance
+            }
+            default {
+                if {$capacitance > 0} {
+                    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+                } else {
+                    set_layer_rc -layer $layer -resistance $resistance
+                }
+            }
+        }
+    }
+    close $stream
 }

@@ -20,6 +20,12 @@ set macro_lef $platform_dir/lef/$macro_name.lef
 set macro_lib $lib_dir/$macro_name.lib
 set timing_corner SS
 
+# Wire parasitics of the flow's estimates, fitted to the extraction of a routed database
+set layer_rc_file flow/settings/layer_rc.csv
+if {[info exists ::env(LAYER_RC_FILE)]} {
+    set layer_rc_file $::env(LAYER_RC_FILE)
+}
+
 # Threshold flavours: LVT is the main one, SLVT is held to 28% of the cells
 set main_vt L
 set fast_vt SL

@@ -20,6 +20,10 @@ set scan_enable_bin 8.0
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 
 # Repair
+# Slew and capacitance margins (%) of repair_design. Routed wires came out heavier than the
+# estimates on run r21, which left 3,128 slew misses at the slow corner.
+set slew_margin 15
+set cap_margin 10
 set tie_separation 5.0
 
 # Setup repair after placement: the worst endpoints first, a fifth of the failing ones in all

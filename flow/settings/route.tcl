@@ -22,6 +22,10 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.10 M6 0.05 M7 0.05}
 set congestion_iterations 5
 
 # Repair at global route
+# Slew and capacitance margins (%) of repair_design. Routed wires came out heavier than the
+# estimates on run r21, which left 3,128 slew misses at the slow corner.
+set slew_margin 15
+set cap_margin 10
 set repair_tns_percent 100
 set repair_max_passes 100
 set hold_margin 5.0

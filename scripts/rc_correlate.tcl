@@ -1,0 +1,72 @@
+# Estimated against extracted setup slack
+
+# Compares, on the worst setup endpoints of a routed design's extraction, the slack that the
+# flow estimates from a global route of the same netlist. Reads RC_GROUTE_DB (a global-route
+# database), RC_SPEF (the extraction of its detailed route) and RC_TABLE (output file).
+set lib_corners SS
+source flow/settings/route.tcl
+source flow/platform.tcl
+foreach name {RC_GROUTE_DB RC_SPEF RC_TABLE} {
+    if {![info exists ::env($name)]} {
+        error "rc_correlate: $name is not set"
+    }
+}
+set endpoint_count 100
+if {[info exists ::env(RC_ENDPOINTS)]} {
+    set endpoint_count $::env(RC_ENDPOINTS)
+}
+
+read_db $::env(RC_GROUTE_DB)
+setup_design
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+
+# Extracted slack of the worst endpoints
+read_spef $::env(RC_SPEF)
+set extracted {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count $endpoint_count -endpoint_path_count 1 -sort_by_slack] {
+    dict set extracted [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
+}
+if {[dict size $extracted] < $endpoint_count} {
+    error "rc_correlate: only [dict size $extracted] endpoints found"
+}
+puts "Read the extracted slack of [dict size $extracted] endpoints"
+
+# Estimated slack of the same endpoints from a new global route
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_wire_rc -clock -layer $clock_wire_layer
+global_route -congestion_iterations $congestion_iterations -allow_congestion
+estimate_parasitics -global_routing
+puts "Estimated parasitics from the global route"
+
+set stream [open $::env(RC_TABLE) w]
+puts $stream "endpoint,extracted_ps,estimated_ps,difference_ps"
+set differences {}
+dict for {pin slack} $extracted {
+    set estimated [expr {[get_property [get_pins $pin] slack_max] * 1e12}]
+    if {[string match "*INF*" $estimated] || [string match "*inf*" $estimated]} {
+        error "rc_correlate: $pin has no estimated slack"
+    }
+    set difference [expr {$estimated - $slack}]
+    lappend differences $difference
+    puts $stream [format "%s,%.1f,%.1f,%.1f" $pin $slack $estimated $difference]
+}
+close $stream
+
+set sorted [lsort -real $differences]
+set total 0.0
+set within 0
+foreach difference $differences {
+    set total [expr {$total + $difference}]
+    if {abs($difference) <= 15.0} {
+        incr within
+    }
+}
+puts [format "Endpoints %d, estimated minus extracted slack: mean %.1f ps, min %.1f, median %.1f, max %.1f, within 15 ps %d" \
+    [llength $differences] [expr {$total / [llength $differences]}] [lindex $sorted 0] \
+    [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end] $within]
