@@ -31,13 +31,13 @@ CTS_INPUTS := $(BUILD)/5_scan.odb $(PLATFORM) $(SDC) flow/settings/cts.tcl flow/
 GROUTE_INPUTS := $(BUILD)/6_cts.odb $(PLATFORM) $(SDC) flow/settings/route.tcl flow/groute.tcl flow/reports.tcl
 DROUTE_INPUTS := $(BUILD)/7_groute.odb $(PLATFORM) flow/settings/route.tcl flow/droute.tcl
 EXTRACT_INPUTS := $(PLATFORM) $(SDC) flow/settings/route.tcl flow/extract.tcl flow/reports.tcl
-ECO_INPUTS := $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(PLATFORM) $(SDC) flow/settings/route.tcl flow/eco.tcl
-# The final views come from the detailed route as it stands. FINAL_FROM=8_eco takes them from
-# the ECO, whose route has not yet run through (DRT-1231 on an untouched pin).
-FINAL_FROM ?= 8_route
+REPAIR_INPUTS := $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(PLATFORM) $(SDC) flow/settings/route.tcl flow/repair.tcl
+# The final views come from the post-route repair. FINAL_FROM=8_route takes them from the
+# detailed route as it stands.
+FINAL_FROM ?= 8_repair
 FINAL_INPUTS := $(BUILD)/$(FINAL_FROM).odb $(PLATFORM) flow/settings/route.tcl flow/final.tcl
 
-.PHONY: flow synth floorplan pdn place scan cts groute route eco final gds signoff check-floorplan check-scan picture routed-picture model bench ci clean FORCE
+.PHONY: flow synth floorplan pdn place scan cts groute route repair final gds signoff check-floorplan check-scan picture routed-picture model bench ci clean FORCE
 
 flow: gds $(BUILD)/9_final.spef
 
@@ -49,7 +49,7 @@ scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
-eco: $(BUILD)/8_eco.odb
+repair: $(BUILD)/8_repair.odb
 final: $(BUILD)/9_final.odb $(BUILD)/9_final.spef
 gds: $(BUILD)/9_final.gds
 
@@ -69,7 +69,7 @@ $(BUILD)/6_cts.inputs: $(CTS_INPUTS)
 $(BUILD)/7_groute.inputs: $(GROUTE_INPUTS)
 $(BUILD)/8_route.inputs: $(DROUTE_INPUTS)
 $(BUILD)/8_route_rc.inputs: $(BUILD)/8_route.odb $(EXTRACT_INPUTS)
-$(BUILD)/8_eco.inputs: $(ECO_INPUTS)
+$(BUILD)/8_repair.inputs: $(REPAIR_INPUTS)
 $(BUILD)/9_final.inputs: $(FINAL_INPUTS)
 $(BUILD)/9_final_rc.inputs: $(BUILD)/9_final.odb $(EXTRACT_INPUTS)
 
@@ -111,8 +111,8 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.inputs
 $(BUILD)/8_route.spef: $(BUILD)/8_route_rc.inputs
 	$(call stage,8_route_rc,env EXTRACT_STAGE=8_route $(OPENROAD) flow/extract.tcl)
 
-$(BUILD)/8_eco.odb: $(BUILD)/8_eco.inputs
-	$(call stage,8_eco,env ECO_LOG=$(BUILD)/logs/8_eco.log $(OPENROAD) flow/eco.tcl)
+$(BUILD)/8_repair.odb: $(BUILD)/8_repair.inputs
+	$(call stage,8_repair,env REPAIR_LOG=$(BUILD)/logs/8_repair.log $(OPENROAD) flow/repair.tcl)
 
 $(BUILD)/9_final.odb: $(BUILD)/9_final.inputs
 	$(call stage,9_final,env FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl)
@@ -161,12 +161,14 @@ picture: $(BUILD)/4_place.odb
 		$(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	python3 scripts/layout_picture.py $(BUILD)/reports/4_place.dump $(BUILD)/reports/4_place.png
 
-# Draw the routed layout from the GDS that is built. It rebuilds nothing, so that it can run
-# beside a stage that is remaking the GDS's sources.
+# Draw the final database by unit. It rebuilds nothing, so that it can run beside a stage
+# that is remaking the final database.
 routed-picture:
-	@test -f $(BUILD)/9_final.gds || { echo "No $(BUILD)/9_final.gds: run make gds first"; exit 1; }
-	klayout -zz -rd gds=$(BUILD)/9_final.gds -rd lyp=$(ASAP7)/KLayout/asap7.lyp -rd png=$(BUILD)/reports/9_final.png \
-		-r scripts/gds_picture.py > $(BUILD)/logs/routed_picture.log 2>&1
+	@test -f $(BUILD)/9_final.odb || { echo "No $(BUILD)/9_final.odb: run make final first"; exit 1; }
+	PICTURE_DB=$(BUILD)/9_final.odb PICTURE_DUMP=$(BUILD)/reports/9_final.dump \
+		$(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
+	klayout -zz -rd dump=$(BUILD)/reports/9_final.dump -rd png=$(BUILD)/reports/9_final.png \
+		-r scripts/routed_picture.py
 
 # Rebuild everything to GDS, run every sign-off check and the project's own checks. Each
 # step runs even when an earlier one fails, and the exit status says whether any failed.

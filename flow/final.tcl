@@ -3,7 +3,7 @@
 source flow/settings/route.tcl
 source flow/platform.tcl
 set_thread_count $route_threads
-set source_stage 8_route
+set source_stage 8_repair
 if {[info exists ::env(FINAL_FROM)]} {
     set source_stage $::env(FINAL_FROM)
 }

@@ -35,6 +35,8 @@ def main(dump, output):
                 die = [float(value) for value in fields[1:5]]
             elif fields[0] in ("macro", "tap", "flop", "logic", "pin"):
                 items.append((fields[0], fields[1], [float(value) for value in fields[2:6]]))
+            elif fields[0] in ("core", "net"):
+                continue
             else:
                 sys.exit(f"layout_picture: unparsed line: {line.strip()}")
     if die is None or not items:

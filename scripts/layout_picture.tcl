@@ -1,31 +1,46 @@
-# Dump the placed layout for the picture
+# Layout dump for the pictures
 
 set database $::env(PICTURE_DB)
 set output $::env(PICTURE_DUMP)
+if {![file readable $database]} {
+    puts stderr "layout_picture: cannot read $database"
+    exit 1
+}
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out [open $output w]
 
-# Write the die and core outlines
-set die [$block getDieArea]
-puts $out "die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]"
+proc microns {box} {
+    global dbu
+    return "[expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+}
 
-# Write every placed instance by kind
+# Write the die and core outlines
+puts $out "die [microns [$block getDieArea]]"
+puts $out "core [microns [$block getCoreArea]]"
+
+# Write every placed instance by kind, leaving out fillers and decaps
+set count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set box [$inst getBBox]
+    set type [$master getType]
+    if {$type eq "CORE_SPACER"} {
+        continue
+    }
     if {[$master isBlock]} {
         set kind macro
-    } elseif {[string match "*TAPCELL*" [$master getName]]} {
+    } elseif {$type eq "CORE_WELLTAP"} {
         set kind tap
     } elseif {[$master isSequential]} {
         set kind flop
     } else {
         set kind logic
     }
-    puts $out "$kind [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+    puts $out "$kind [$inst getName] [microns [$inst getBBox]]"
+    incr count
 }
+puts "layout_picture: $count instances"
 
 # Write the pins
 foreach bterm [$block getBTerms] {
@@ -33,9 +48,27 @@ foreach bterm [$block getBTerms] {
         continue
     }
     foreach pin [$bterm getBPins] {
-        set box [$pin getBBox]
-        puts $out "pin [$bterm getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+        puts $out "pin [$bterm getName] [microns [$pin getBBox]]"
     }
 }
+
+# Write the small signal nets, which give unnamed cells their unit
+set count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength $iterms] > 32} {
+        continue
+    }
+    set names {}
+    foreach iterm $iterms {
+        lappend names [[$iterm getInst] getName]
+    }
+    puts $out "net [$net getName] [join [lsort -unique $names] " "]"
+    incr count
+}
+puts "layout_picture: $count nets"
 close $out
 puts "Wrote $output"

@@ -27,7 +27,7 @@ set_case_analysis 0 [get_ports scan_en]
 read_spef $::env(RC_SPEF)
 set extracted {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count $endpoint_count -endpoint_path_count 1 -sort_by_slack] {
-    dict set extracted [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
+    dict set extracted [$path_end pin] [expr {[$path_end slack] * 1e12}]
 }
 if {[dict size $extracted] < $endpoint_count} {
     error "rc_correlate: only [dict size $extracted] endpoints found"
@@ -48,13 +48,14 @@ set stream [open $::env(RC_TABLE) w]
 puts $stream "endpoint,extracted_ps,estimated_ps,difference_ps"
 set differences {}
 dict for {pin slack} $extracted {
-    set estimated [expr {[get_property [get_pins $pin] slack_max] * 1e12}]
-    if {[string match "*INF*" $estimated] || [string match "*inf*" $estimated]} {
-        error "rc_correlate: $pin has no estimated slack"
+    set path_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$path_end eq ""} {
+        error "rc_correlate: [get_full_name $pin] has no estimated path"
     }
+    set estimated [expr {[$path_end slack] * 1e12}]
     set difference [expr {$estimated - $slack}]
     lappend differences $difference
-    puts $stream [format "%s,%.1f,%.1f,%.1f" $pin $slack $estimated $difference]
+    puts $stream [format "%s,%.1f,%.1f,%.1f" [get_full_name $pin] $slack $estimated $difference]
 }
 close $stream
 

@@ -48,3 +48,14 @@ foreach vt {L SL} {
         lappend filler_cells ${cell}_ASAP7_75t_$vt
     }
 }
+
+# Post-route repair on the extracted route. It shares the machine with sign-off runs, so it
+# takes fewer threads than the route.
+set repair_threads 8
+set repair_route_attempts 4
+# Hold margin (ps) on routed parasitics, over the 9 ps by which sign-off's fast-corner hold
+# read worse than the flow's on run r24
+set routed_hold_margin 12.0
+# Reach (um) around a new, resized or moved cell within which the neighbours' nets are
+# cleared before the route, since their pins can lose access points (DRT-1231)
+set neighbour_reach 1.0

@@ -1,16 +1,11 @@
-# Timing ECO on the routed database
-#
-# Reads 8_route.odb with the parasitics that flow/extract.tcl wrote for it, repairs slew,
-# capacitance, setup and hold, and routes again only the nets whose pins the repair changed
-# or moved. With nothing to repair, the routed database passes through unchanged.
+# Post-route repair
 
 source flow/settings/route.tcl
+# Hold is repaired at the typical corner too, where sign-off's clock slew and hold figures
+# differed from the fast corner's on run r24
+set lib_corners {SS TT FF}
 source flow/platform.tcl
-
-# The ECO shares the machine with sign-off runs, so it takes fewer threads than the route
-set eco_threads 8
-set eco_route_attempts 4
-set_thread_count $eco_threads
+set_thread_count $repair_threads
 read_db $build_dir/8_route.odb
 setup_design
 set reports $build_dir/reports
@@ -31,12 +26,12 @@ unset_case_analysis [get_ports scan_en]
 set hold_misses [sta::endpoint_violation_count min]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
-puts "Before the ECO: $setup_misses setup and $hold_misses hold endpoints, $slew_misses slew and $cap_misses capacitance violations"
+puts "Before the repair: $setup_misses setup and $hold_misses hold endpoints, $slew_misses slew and $cap_misses capacitance violations"
 report_worst_slack -min -digits 1
 
 if {$setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
     puts "Nothing to repair"
-    write_db $build_dir/8_eco.odb
+    write_db $build_dir/8_repair.odb
     report_step "write"
     return
 }
@@ -66,11 +61,13 @@ proc net_signatures {} {
 set before [net_signatures]
 remove_fillers
 set masters {}
+set places {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_step "repair_design"
 puts "Slew and capacitance violations left: [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count]"
 set_case_analysis 0 [get_ports scan_en]
@@ -80,7 +77,7 @@ report_step "setup repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin
 report_step "hold repair"
 report_worst_slack -min -digits 1
 
@@ -115,25 +112,79 @@ dict for {name pins} $after {
     }
     incr changed
 }
-puts "Nets changed by the ECO: $changed"
-global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
+puts "Nets changed by the repair: $changed"
+
+# Clear also the signal nets of every cell beside a new, resized or moved cell, whose pins
+# may have lost their access points. Cells are binned by location to find the neighbours.
+set bin [expr {round($neighbour_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set bins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
+}
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set place [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $places $name] || [dict get $places $name] ne $place} {
+        dict set touched $name $inst
+    }
+}
+set neighbour_nets {}
+dict for {name inst} $touched {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $bin}]
+    set y0 [expr {[$box yMin] - $bin}]
+    set x1 [expr {[$box xMax] + $bin}]
+    set y1 [expr {[$box yMax] + $bin}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $bins [list $bx $by]]} {
+                continue
+            }
+            foreach other [dict get $bins [list $bx $by]] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1
+                        || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                        dict set neighbour_nets [$net getName] $net
+                    }
+                }
+            }
+        }
+    }
+}
+set cleared 0
+dict for {name net} $neighbour_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "Cells new, resized or moved: [dict size $touched]; nets of their neighbours cleared: $cleared"
+global_route -end_incremental -congestion_report_file $reports/8_repair_congestion.rpt
 report_step "incremental global route"
 
 filler_placement $filler_cells
 global_connect
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Keep the repaired database before routing, for a restart of the route alone
-write_db $build_dir/8_eco_placed.odb
+write_db $build_dir/8_repair_placed.odb
 # The router can stop on a pin that has lost its access point beside a new or moved cell
-# (DRT-1231), on a net that the ECO did not touch. That net's wires are then cleared too, and
+# (DRT-1231), on a net that the repair did not touch. That net's wires are then cleared too, and
 # the route runs again.
 set attempts 0
-while {[catch {detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1} message]} {
-    if {[incr attempts] > $eco_route_attempts || ![regexp {DRT-1231} $message]} {
+while {[catch {detailed_route -output_drc $reports/8_repair_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1} message]} {
+    if {[incr attempts] > $repair_route_attempts || ![regexp {DRT-1231} $message]} {
         error $message
     }
     set cleared 0
-    foreach line [split [read [set stream [open $::env(ECO_LOG)]]] "\n"] {
+    foreach line [split [read [set stream [open $::env(REPAIR_LOG)]]] "\n"] {
         if {[regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} {
             set inst [[ord::get_db_block] findInst $inst_name]
             if {$inst eq "NULL"} {
@@ -156,9 +207,9 @@ while {[catch {detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_ite
     puts "Cleared the wires of $cleared nets after DRT-1231, route attempt [expr {$attempts + 1}]"
 }
 report_step "detailed route"
-check_antennas -report_file $reports/8_eco_antennas.rpt
+check_antennas -report_file $reports/8_repair_antennas.rpt
 if {![design_is_routed]} {
     error "the design has unrouted nets"
 }
-write_db $build_dir/8_eco.odb
+write_db $build_dir/8_repair.odb
 report_step "write"

@@ -11,11 +11,13 @@ register file on its own clock holds the enables, watermarks, status and counter
 The block is one flat level, `vlu`, built on ASAP7 at 800 MHz with 12 `fakeregfile_64x64`
 macros, by the project's own Yosys and OpenROAD scripts.
 
-![Routed layout: M4 blue, M5 red, M6 green, M7 orange](runs/route_r20.png)
+![Routed layout of run r20, cells coloured by unit](runs/layout_r20.png)
 
 The picture is the routed design of run r20 (runs/first_full_pass.rst, commit 28f8723),
-drawn from its GDS by `make routed-picture`. M7 carries dense vertical wiring in two columns
-of the north half.
+drawn from its final database by `make routed-picture`: cells coloured by top-level unit,
+macros labelled by unit and bank, clock tree and repair buffers in grey tones. Cells whose
+names lost their hierarchy in synthesis take the unit of most of their neighbours in the
+netlist, so the boundaries between units are approximate.
 
 ## Status
 
@@ -24,7 +26,8 @@ judged by a full `signoff run` (run r24, runs/first_full_pass.rst). Its verdict 
 **SIGNOFF FAIL**: setup, hold, slew, clock slew and IR drop miss. The design is **not signed
 off**. signoff/pending lists every failing item with its figure; the clock slew rows were
 added after the run, which is why it read FAIL and not OPEN. The run judged the routed
-database before its ECO (`make final gds`), since the ECO's route had not finished.
+database before its post-route repair (`make final gds FINAL_FROM=8_route`), since the
+repair's route had not finished.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -74,10 +77,11 @@ Open:
   extracted wire capacitance is about 25% above the flow's estimate, so the repairs before
   routing sized the wakeup loop, the extract network and the age matrix for lighter wires.
   The next step is to calibrate the flow's layer RC to the extraction rules.
-- The routed ECO (`make eco`, run r23) repaired slew, setup and hold on the routed SPEF, but
-  its route stopped on a pin without access point (DRT-1231) after 54 minutes, and its
-  second attempt was stopped unfinished to free the machine. It has not been extracted or judged, so
-  the final views come from the detailed route until it runs through (`FINAL_FROM=8_eco`).
+- The post-route repair (then called the ECO stage, run r23) repaired slew, setup and hold on
+  the routed SPEF, but its route stopped on a pin without access point (DRT-1231) after 54
+  minutes, and its second attempt was stopped unfinished to free the machine. The stage is
+  now `make repair`, which clears the nets of the cells beside every new, resized or moved
+  cell before it routes; it has not yet run.
 - Hold at FF misses by 9.0 ps from `l1_rsp_data[26]` and by 1.8 ps or less on eight
   internal paths, and 3,128 pins exceed the slew limit at SS.
 - The clock slew at TT is 75.0 ps against 60 ps at five `u_merge.xbar_data` flops, and the
@@ -114,16 +118,16 @@ timing-driven global placement.
 
 | Command | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make pdn`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | one flow stage each, with a database in build/vlu/; a stage is redone when the content of its inputs changes |
-| `make eco` | extracts the routed database (8_route.spef), repairs it on that SPEF and routes the changed nets again (8_eco.odb) |
-| `make final` | the final database, DEF, netlist and SPEF, from the detailed route as it stands; `FINAL_FROM=8_eco` takes them from the ECO |
+| `make synth`, `make floorplan`, `make pdn`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make repair`, `make final`, `make gds` | one flow stage each, with a database in build/vlu/; a stage is redone when the content of its inputs changes |
+| `make repair` | extracts the routed database (8_route.spef), repairs it on that SPEF at SS, TT and FF, and routes the changed nets and their neighbours' nets again (8_repair.odb) |
+| `make final` | the final database, DEF, netlist and SPEF, from the post-route repair; `FINAL_FROM=8_route` takes them from the detailed route as it stands |
 | `make signoff` | rebuilds everything to the GDS, then runs `signoff run signoff/vlu.toml` and the project's own checks below (hours, outside CI) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-scan` | shifts a pattern through every chain of the stitched netlist |
 | `make check-reset-x` | simulates both resets in four states (Icarus) and fails on any unknown control output |
 | `make check-vt` | holds the SLVT share of a database's cells to 28% (`VT_DB=...`, default the final database) |
 | `make picture` | draws the placed layout (build/vlu/reports/4_place.png) |
-| `make routed-picture` | draws M4 to M7 of the final GDS (build/vlu/reports/9_final.png) |
+| `make routed-picture` | draws the final database by unit (build/vlu/reports/9_final.png) |
 | `signoff run signoff/vlu.toml -D build=DIR` | judges the views of another build folder |
 | `make bench` | `signoff run signoff/vlu.toml --only lock,design,bench` |
 | `make model` | the Murphi models of the replay protocol (outside CI, about 5 minutes) |
