@@ -137,6 +137,21 @@ $(BUILD)/9_final.gds: $(BUILD)/9_final.odb
 		-rd in_def=$(BUILD)/9_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
 		-rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
 
+# Make the late kit update from the installed kit into the build folder, and check that
+# exactly the intended entries changed by exactly the intended factors
+KIT_UPDATE := build/kit_update
+KIT_UPDATE_INPUTS := scripts/kit_update.py scripts/check_kit_update.py flow/settings/layer_rc.csv \
+	$(BUILD)/9_final.odb $(ASAP7)/rcx_patterns.rules
+.PHONY: kit-update test-kit-update
+kit-update: $(KIT_UPDATE)/layer_rc.csv
+$(KIT_UPDATE)/layer_rc.csv: $(KIT_UPDATE_INPUTS)
+	python3 scripts/kit_update.py $(KIT_UPDATE) --layer-rc flow/settings/layer_rc.csv --def $(BUILD)/9_final.def
+	python3 scripts/check_kit_update.py $(KIT_UPDATE) --layer-rc flow/settings/layer_rc.csv --def $(BUILD)/9_final.def
+
+# Damage copies of the update and see the check fail on each
+test-kit-update: $(BUILD)/9_final.odb
+	tests/kit_update/run_test.sh build/kit_update_test
+
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
