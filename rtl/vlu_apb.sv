@@ -349,16 +349,22 @@ module vlu_apb (
   end
 
   // Capture every status field in one cycle
+  // Keep the snapshot out of the core reset. pclk may be copying it at the edge where a reset
+  // begins, and a reset there would give a copy of mixed old and cleared bits. The first capture
+  // after the reset takes the cleared counters.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      held_loads <= '0;
-      held_replay <= '0;
-      held_counter <= '0;
-      held_orphan <= 1'b0;
-    end else if (status_capture) begin
+    if (status_capture) begin
       held_loads <= loads_q;
       held_replay <= replay_q;
       held_counter <= counter;
+    end
+  end
+
+  // Capture the orphan flag with the snapshot
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      held_orphan <= 1'b0;
+    end else if (status_capture) begin
       held_orphan <= orphan_pending | orphan_q;
     end
   end
