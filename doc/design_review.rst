@@ -171,3 +171,28 @@ global route and moved the replay pairs. The last column names the testbench run
        move with them, so that none lies above a replay pair.
      - the global route of the placed design, one round: 26,766 overflow with the old
        floorplan and 1,865 with the new one (runs/global_route.rst), and the floorplan check
+   * - R16
+     - A core reset begins at the ``clk`` edge just ahead of the ``pclk`` edge that copies a
+       status snapshot. The reset cleared the held snapshot at that edge, so the copy could take
+       some bits from the old snapshot and some cleared, and a counter could read a value that
+       it never held.
+     - minor
+     - The held snapshot has no reset and changes only at a capture, which the handshake keeps
+       away from a copy. Its orphan flag is one bit and keeps its reset. A core reset now leaves
+       the last snapshot readable until the first one after it lands, as :doc:`interface`
+       (Core reset alone) states.
+     - ``+test=core_reset``, which holds a core reset for 240 cycles in idle at three phases of
+       the snapshot loop and reads three counters through it. With the reset on the snapshot,
+       19 of 32 reads while ``rst_n`` was low returned 0 (run record "Function checks", section
+       "Status snapshot and orphan responses at a reset")
+   * - R17
+     - An orphan response arrives two ``pclk`` cycles before ``rst_n`` falls. Its snapshot has
+       not reached ``pclk`` when the reset clears the pending flag, so ``ERR_ORPHAN`` never
+       sets, and no rule said whether it should.
+     - minor
+     - None in the RTL. :doc:`interface` (Orphan responses near a reset) gives the outcome for
+       each case, and leaves it free for a response in the last 10 ``pclk`` cycles before
+       either reset.
+     - ``+test=core_reset`` (a response while the core is in reset, and one in the first cycle
+       after the reset) and ``+test=apb_reset`` (a response more than 10 ``pclk`` cycles before
+       the reset, and one during it)

@@ -363,6 +363,7 @@ registers held at one time, and it may skip intermediate values of a quick serie
 
 ``STATUS`` and the counters reach ``pclk`` as snapshots. Every field of one snapshot comes
 from the same ``clk`` cycle, and a read returns a snapshot no older than 10 ``pclk`` cycles.
+A core reset does not change the snapshot that a read returns (see `Core reset alone`_).
 
 ``ERR_ORPHAN`` is held on ``pclk`` and set by the first snapshot that follows an orphan
 response, so it reads 1 no later than 10 ``pclk`` cycles after that response. A write of 1
@@ -402,7 +403,8 @@ Core reset alone
 ----------------
 
 While the core domain is in reset, ``dsp_ready``, ``l1_req_valid`` and ``vrf_wr_valid`` are
-low, and responses and fill notices are ignored. The reset drops each load that has been
+low, ``l1_req_line``, ``vrf_wr_vd``, ``vrf_wr_data`` and ``vrf_wr_be`` are 0, and responses and
+fill notices are ignored. The reset drops each load that has been
 accepted and not yet retired, together with the replay queue, the outstanding requests, the
 request and output queues, the counters and the core's copy of the configuration. A dropped
 load never retires. ``ERR_ORPHAN`` and the APB registers keep their values, and APB accesses
@@ -411,6 +413,11 @@ continue during a core reset with their usual timing.
 Responses and fill notices are taken again from the first cycle after the reset. No request
 is outstanding then, so a response at that time is dropped as one with no outstanding
 request.
+
+The reset does not clear the status snapshot. Until the first snapshot after the reset lands,
+no later than 10 ``pclk`` cycles after the end of the reset, reads of ``STATUS`` and the
+counters return the last snapshot taken before the reset, with every field from one ``clk``
+cycle. The new snapshot shows the cleared counters.
 
 After the core reset, ``dsp_ready`` and ``l1_req_valid`` stay low until the first
 configuration transfer from the APB domain has landed, which takes no more than 10 ``pclk``
@@ -432,6 +439,36 @@ An access may begin its setup phase in the first cycle after the reset, and it c
 the usual single wait state. An access that is under way when the domain enters reset is not
 answered. Reset the APB requester with ``preset_n`` as well, so that it starts again with a new
 setup phase.
+
+Power-on
+--------
+
+At power-on both pins are held low together. The status snapshot has no reset value, so until
+the first snapshot lands, no later than 10 ``pclk`` cycles after the end of the later of the
+two resets, a read of ``STATUS`` bits 15:0 or a counter returns an undefined value.
+``ERR_ORPHAN`` reads 0 after power-on.
+
+Orphan responses near a reset
+-----------------------------
+
+An orphan response is a response with no outstanding request. Whether it sets ``ERR_ORPHAN``
+depends on when it is at the port relative to the resets. The first edge of a reset is the
+third rising edge of the domain's clock after its pin falls.
+
+========================================================  ==========================================
+Orphan response at the port                               ``ERR_ORPHAN``
+========================================================  ==========================================
+more than 10 ``pclk`` cycles before ``rst_n`` falls       1, and the core reset keeps it
+later, up to the first edge of the core reset             0 or 1, the outcome is free
+while the core domain is in reset                         unchanged, because the response is ignored
+in the first cycle after the core reset, or later         1, no later than 10 ``pclk`` cycles after
+                                                          the response
+more than 10 ``pclk`` cycles before ``preset_n`` falls    0 after the APB reset, which clears it
+later, up to the first edge of the APB reset              0 or 1, the outcome is free
+while the APB domain is in reset, or later                1, no later than 10 ``pclk`` cycles after
+                                                          the later of the response and the end of
+                                                          the reset
+========================================================  ==========================================
 
 When requests meet
 ==================
@@ -457,12 +494,12 @@ retire transfer                                retired its load, and the other l
 core reset during a configuration transfer     The transfer is repeated after the reset, as in `Core reset
                                                alone`_.
 core reset during a status snapshot            APB reads complete as usual. Until the first snapshot after the
-                                               reset lands, they may return values from before the reset or
-                                               the cleared values.
+                                               reset lands, they return the last snapshot from before the reset.
 response with no outstanding request           Dropped. It sets ``ERR_ORPHAN`` and is not counted as a hit or
                                                a miss.
 orphan response near a write that clears       As in `Clock-domain crossings`_. A clear never erases an
 ``ERR_ORPHAN``                                 orphan response that arrives after the write's access phase.
+orphan response near a reset                   As in `Orphan responses near a reset`_.
 fill notice that matches no parked group       Ignored, and counted in ``FILLS``.
 ``WMARK.LOADS`` written below the loads in     Nothing is dropped. Dispatch waits until the loads in flight
 flight                                         fall below the new value.

@@ -292,11 +292,24 @@ first capture is of a transfer launched after its synchronizers have settled.
 Status crosses to ``pclk`` by a free-running snapshot handshake of the same form. The ``clk``
 side captures all status fields and counters into a held snapshot in one cycle, and the
 ``pclk`` side copies the snapshot into its read registers when the acknowledge arrives. A read
-returns a snapshot at most two round trips old, again inside 10 ``pclk`` cycles. An orphan
-response is remembered on ``clk`` until a snapshot carries it, and that snapshot sets
+returns a snapshot at most two round trips old, again inside 10 ``pclk`` cycles.
+
+The held snapshot has no reset. The ``pclk`` side can be copying it at the edge where a core
+reset begins, and a snapshot cleared at that edge could be copied with some bits old and some
+cleared. Only a capture changes the snapshot, and the handshake keeps every capture away from a
+copy. A core reset therefore leaves the last snapshot readable, and the first capture after the
+reset takes the cleared counters. After power-on the snapshot is undefined until its first
+capture, which lands within 10 ``pclk`` cycles of the end of the later reset.
+
+An orphan response is remembered on ``clk`` until a snapshot carries it, and that snapshot sets
 ``ERR_ORPHAN``. A write of 1 clears the bit on ``pclk`` in its first access cycle, and a
 snapshot that sets it in the same cycle wins. The clear never reaches ``clk``, so it cannot
-erase an orphan response that arrives after it.
+erase an orphan response that arrives after it. The orphan flag of the held snapshot keeps its
+core reset, because a flag left set would set ``ERR_ORPHAN`` again after a clear. It is a single
+bit, so a copy at the reset edge takes it whole. A core reset drops an orphan response that no
+copy has carried to ``pclk`` yet, and an APB reset clears ``ERR_ORPHAN``, so an orphan response
+in the last 10 ``pclk`` cycles before either reset may not be seen. :doc:`interface` (Resets)
+gives the outcome for each case.
 
 Only the toggles pass through synchronizers. The data that they qualify are held stable from
 before the toggle flips until after it is seen, so the buses need no synchronizer of their
@@ -601,8 +614,8 @@ Unit              Main registers                                        Flops   
 
 The specification's size is about 50,000 logic cells, and the first synthesis sets
 ``LANES``, within 4 to 8, to come nearest it. Every count is above it, for three reasons.
-Every register carries a synchronous reset (about 14,000 gates on the data registers alone),
-the slot table holds 1,472 flops that the earlier size estimate did not count, and the
+Almost every register carries a synchronous reset (about 14,000 gates on the data registers
+alone), the status snapshot's 207 held flops being the exception, the slot table holds 1,472 flops that the earlier size estimate did not count, and the
 replay queue's age matrices and select need about 5,000 flops and 12,000 cells. The lane
 count moves the size by about 2,100 cells a lane, so ``LANES`` = 4 comes nearest and is the
 top's default. Sustained hit throughput stays at one group a cycle, and an aligned load of
@@ -620,16 +633,124 @@ capacitance lands on the response fan-out and the replay read path, and the cell
 the replay select, so the frozen design closes these paths with margin. The ECO has its own
 sign-off configuration with the same limits.
 
+Kit update
+----------
+
+The updated kit is made from the installed one at build time by ``scripts/kit_update.py``
+(``make kit-update``, into ``build/kit_update``) and compared with the installed kit by
+``scripts/check_kit_update.py``. No file of it is committed. The folder holds:
+
+========================  ===================================================================
+File                      Contents
+========================  ===================================================================
+``banned_cells.txt``      the banned cells, one a line
+``banned_cells.tcl``      the same cells as the Tcl list ``kit_banned_cells``
+``layer_rc.csv``          the flow's layer RC with the new capacitance, in the format of
+                          ``flow/settings/layer_rc.csv`` (``LAYER_RC_FILE`` reads it)
+``layer_rc.tcl``          the same values as ``set_layer_rc`` and ``set_wire_rc`` commands
+``layer_mix.csv``         the frozen design's routed wire by layer, which scales the wire rows
+``rcx_patterns.rules``    the extraction rules with the new capacitance
+========================  ===================================================================
+
+Cell ban
+~~~~~~~~
+
+The release bans four-input AND-OR-invert and OR-AND-invert cells. Where the wording leaves
+doubt, the stricter reading is taken, so every inverting AND-OR cell with four or more inputs
+is banned. The wider cells (AOI221 to AOI333 and their OAI twins) hold the same four-input
+structure with more inputs on it. The compound cells A2O1A1I (``!(((A1 & A2) | B) & C)``)
+and O2A1O1I (``!(((A1 | A2) & B) | C)``) have four inputs and are banned too, as is the
+five-input A2O1A1O1I. The three-input AOI21, OAI21 and MAJI stay, and so do the
+non-inverting AO and OA cells. Every hold buffer (HB1 to HB4) is banned.
+
+A cell's input count is the sum of the digits of its name, and its Liberty pin count must
+agree. Every drive strength of every flavour (R, L, SL and SRAM) is listed, 42 cells a flavour
+and 168 in all. The check finds the same set a second way, from the Liberty functions: an
+output that is a sum of more than one product of inverted inputs, with a product of two or
+more and four or more inputs in all.
+
+The flow's own bar (``*xp*``, ``*x1p*`` and the whole R flavour) already covers 156 of the
+168, among them every hold buffer and both four-input compound cells, which the kit has only
+in ``xp`` drive strengths. The ban adds AOI22x1, AOI211x1, AOI221x1 and OAI22x1 in L and SL.
+The frozen design's final netlist holds these banned instances:
+
+=========================  =========
+Cell                       Instances
+=========================  =========
+``OAI22x1_ASAP7_75t_L``    4,270
+``AOI211x1_ASAP7_75t_L``   58
+``AOI22x1_ASAP7_75t_L``    24
+``OAI22x1_ASAP7_75t_SL``   4
+``AOI221x1_ASAP7_75t_L``   4
+=========================  =========
+
+Their names are flat, so each is given the unit of the first register or macro that it
+drives. That puts 1,751 in the replay queue, 1,418 in retire, 776 in the merge buffer, 356 on
+registers of the top level and 59 elsewhere. The synthesized netlist has the same 4,360, all
+but four of the OAI22 cells in L.
+
+Extraction rules
+~~~~~~~~~~~~~~~~
+
+The rules give each metal its capacitance per unit length against spacing, in tables of
+``OVER`` (a lower metal or the substrate), ``UNDER``, ``OVERUNDER`` and ``DIAGUNDER``, and its
+resistance in ``RESOVER`` tables. In a row the second value is the coupling to a neighbour on
+the same metal, the third is the capacitance to the metals above and below, which the
+extractor books as ground, and the fourth is resistance. In the ``DIAGUNDER`` table of a
+metal the third value is the coupling to a wire that lies diagonally above it on a higher
+metal, which the extractor books as coupling between the two nets.
+
+The update multiplies the second and third value of every ``OVER``, ``UNDER``, ``OVERUNDER``
+and ``DIAGUNDER`` row of metals 1 to 3 by 1.12, and of metals 4 and 5 by 1.06. It leaves the
+spacings, the resistance, the ``RESOVER`` tables and metals 6 to 10 as they are. A wire's
+capacitance is the sum of its own tables and of the diagonal couplings to it, so a wire on M1
+to M3 sees exactly 12% more. A diagonal coupling is stored under the lower of its two metals,
+whose factor is never below the upper one's, so every wire sees at least its own factor. A
+wire on M4 to M6 sees a little more than its own factor where it couples diagonally to a lower
+metal, which is the pessimistic side. Extracted with both sets of rules, the frozen design's
+routed nets gain 7.4% in total wire capacitance (8.4% to ground and 6.8% in coupling), and
+the median net gains 12.0%.
+
+Layer RC
+~~~~~~~~
+
+The flow's layer RC gets the same factors on the capacitance of M1 to M5. Resistance and the
+other layers stay. The ``signal`` and ``clock`` rows stand for a wire whose layers are not
+known yet, as the average of the layers weighted by the routed wire on each. Each row is
+therefore scaled by the mix of the frozen design's routed wire of that kind. Its factor is the
+sum over the layers of L x C x f divided by the sum of L x C, where L is the routed length on
+the layer (of clock nets for the clock row, of all other nets for the signal row), C is the
+layer's capacitance in the table and f is its factor. With the table as calibrated on run
+r20, the routed DEF of the frozen design gives:
+
+==========  ============  ===========  ======
+Layer       Signal share  Clock share  Factor
+==========  ============  ===========  ======
+M2          0.156         0.261        1.12
+M3          0.248         0.265        1.12
+M4          0.297         0.245        1.06
+M5          0.102         0.174        1.06
+M6          0.183         0.050        1.00
+M7          0.014         0.005        1.00
+Row factor  1.0725        1.0882
+==========  ============  ===========  ======
+
+The shares are of capacitance, and M1 carries only vias. From the clock tree stage on, the
+flow takes the clock wire RC from M5 (``set_wire_rc -clock -layer M5``), which then carries
+M5's factor of 1.06, so the clock row counts only before the tree.
+
+The check passes only where exactly these entries changed, each by its factor within the
+rounding of the printed values (a relative 1e-5), and every other line is unchanged. It
+measures the wire mix from the DEF itself. ``tests/kit_update/run_test.sh`` shows it failing
+on an unscaled layer, a wrongly scaled coupling entry, a scaled M6 entry, a banned cell left
+out, an unparsed row and a missing file.
+
 Known weaknesses
 ================
 
-These are properties of the RTL as built. The first and the third, for a core reset, break
-rules of :doc:`interface` (Clock-domain crossings) and are open RTL defects.
+These are properties of the RTL as built.
 
-* A core reset that lands within a flop's setup window of the ``pclk`` edge that copies a
-  snapshot can give one snapshot that mixes old and zero values.
 * The held configuration stays safe across an APB reset only while ``clk`` runs more than
   about 3 times faster than ``pclk``. It runs 8 times faster.
-* An orphan response in the last few cycles before either reset may go unreported.
 * All eight crossbar banks load their registers on every group, which costs power. The lane
   match is too deep to meet the setup of a per-bank clock gate ahead of its early clock.

@@ -1,5 +1,5 @@
-Function checks at commit c67aa01
-=================================
+Function checks
+===============
 
 Run f01 is ``make ci``'s function half, ``signoff run signoff/vlu.toml --only
 lock,design,bench,mutants -j 6``, on a clean clone of commit c67aa01. Coverage
@@ -33,7 +33,7 @@ Survivors of f01
 ----------------
 
 Each changes only a value that the ports cannot show with a short test, so
-none has a test yet:
+none had a test at f01 (run f02 below answers 95 and 109):
 
 - 9, 95: the reset value of a probe FIFO entry and of a request-queue record.
   Both are written before they are read.
@@ -44,3 +44,107 @@ none has a test yet:
 - 109: the capture enable of the replay-occupancy field of the status
   snapshot. A snapshot then takes that field one or more cycles late, which
   only a read timed to the snapshot's clk cycle could see.
+
+Status snapshot and orphan responses at a reset
+-----------------------------------------------
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The specification listed as a known weakness that a core reset landing near the ``pclk`` edge
+that copies a status snapshot could give one snapshot of mixed old and cleared bits. The held
+snapshot on ``clk`` carried the core reset, so the reset changed it at a time unrelated to
+``pclk``, while the ``pclk`` side could be copying it. A zero-delay simulation settles such a
+race one way or the other for all bits together, so no bench run can show the mixed bits
+themselves. It can show their cause, which is a copy taken while ``rst_n`` is low that returns
+cleared counters no capture produced.
+
+The core_reset run now holds a core reset of 240 cycles in idle, at three phases of the
+snapshot loop, and reads ``LOADS``, ``PROBES`` and ``HITS`` through it. Every read that
+completes while ``rst_n`` is low must return the count from before the reset, and every
+counter must read 0 by 10 ``pclk`` cycles after the end of the reset. On the RTL before the
+fix the run fails:
+
+.. code-block:: text
+
+   ERROR cycle 5076: counter at 014 reads 0 in pclk cycle 634 with rst_n low, 1545 before the reset
+   core_reset: phase 0: 11 reads while rst_n was low, 9 changed
+   core_reset: phase 1: 10 reads while rst_n was low, 0 changed
+   core_reset: phase 2: 11 reads while rst_n was low, 10 changed
+   BENCH FAIL
+
+In phase 1 the ``pclk`` side was waiting for an acknowledge when the reset began, so it made
+no copy until the reset ended. That is why the fault depends on the phase.
+
+The fix takes the core reset off the held loads, replay and counter fields in ``vlu_apb``, so
+only a capture changes them, and the handshake keeps every capture away from a copy. The held
+orphan flag keeps its reset. It is one bit, so a copy at the reset edge takes it whole, and a
+flag left set would set ``ERR_ORPHAN`` again after a clear. A core reset now leaves the last
+snapshot readable until the first snapshot after it lands, as the interface document says
+under Core reset alone and Power-on. No latency or handshake changed. The ``[[crossing]]``
+entries still name the same flops, so they were left as they were.
+
+An orphan response in the last cycles before a reset is settled in the interface rather than in
+the RTL (Orphan responses near a reset). The core_reset run sends a response while the core is
+in reset, which must leave ``ERR_ORPHAN`` clear, and one in the first cycle after the reset,
+which must set it within 10 ``pclk`` cycles. The apb_reset run sends one more than 10 ``pclk``
+cycles before an APB reset, after which the bit must stay clear, and one during an APB reset,
+which must set it within 10 ``pclk`` cycles of the end of the reset. Both runs also passed on
+the RTL before the fix, because these rules describe what that RTL already did.
+
+=================================================  ==================  ==================
+Run                                                Before the fix      After the fix
+=================================================  ==================  ==================
+core_reset, reads changed while ``rst_n`` was low  19 of 32            0 of 32
+Bench runs passing (Verilator, seed 1)             11 of 12            12 of 12
+Four-state reset check (scripts/check_reset_x)     pass                pass
+=================================================  ==================  ==================
+
+After the fix, ``signoff run signoff/vlu.toml --only lock,design,bench -j 4`` gave PASS for
+lock, design (14 of 14) and bench (16 of 16), with ``bench_hit_groups_per_cycle=1``. All twelve
+runs also passed from all-ones and from random starts, and core_reset, apb_reset and apb_regs
+with seeds 2 and 3. ``signoff run signoff/vlu.toml --only lock,design,bench,coverage -j 4``
+passed with 100% of lines and 100% of branches. Gate-level simulation, the crossing check and
+the flow were not run on the changed RTL.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The bench now checks that ``l1_req_line``, ``vrf_wr_vd``, ``vrf_wr_data`` and ``vrf_wr_be`` are
+0 in every reset cycle, and the apb_regs run polls ``STATUS`` while single-group loads miss one
+at a time. No read may show more replay entries in use than loads in flight. Each check was
+first seen to fail on a copy of the RTL with the fault planted by hand:
+
+- 95, ``queue_record[0]`` kept through a core reset: every run failed at bring-up, with
+  ``l1_req_line`` at its old value in reset.
+- 109, the replay field of the snapshot taken in every cycle: apb_regs failed with
+  ``STATUS reads 00000100: 1 replay entries in use with 0 loads in flight``.
+
+Run f02, ``signoff run signoff/vlu.toml --only lock,design,bench,mutants -j 4`` on the
+working tree with these changes, then gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 194 s
+   PASS  mutants      2 of 2 items passed, 662 s
+           note: all: set aside by rule, without proof, and redrawn: 9. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 23 (all): bit 3 of a constant inverted in 'memwr_v2', in the logic of u_merge.outstanding (Yosys's $memwr_v2, pin DATA, bit 3 of 5)
+           note: survivor 107 (control): rtl/vlu_dispatch.sv:192: u_core_reset_sync.stage2 stuck at 1 in 'if (core_reset) begin', in the logic of u_dispatch.alloc_valid
+
+=============================  ============  ======  ======
+Figure                         Bar           f01     f02
+=============================  ============  ======  ======
+Mutants caught, all modules    26 of 30      28      29
+Mutants caught, control        14 of 20      17      19
+=============================  ============  ======  ======
+
+Mutant 95 was caught by the long_latency run. The change to ``vlu_apb`` redrew number 109,
+which is now a mutant of ``vlu_agen`` and was caught. Mutant 9 was set aside by the tool.
+
+Mutants 23 and 107 still survive, and no test was written for them, because no input sequence
+reaches an output through either. Mutant 23 sets the reset value of slot 19's outstanding count
+to 8, but an allocation writes the count before any group of that slot can arrive, and
+``current`` reads only the count of the slot that a group selects. Mutant 107 lets
+``alloc_valid`` rise in the first reset cycle when a load was captured in the cycle before,
+but merge and retire take the reset at the next edge, ahead of the allocation. Neither argument
+was checked by a proof.

@@ -7,6 +7,7 @@ module vlu_tb;
   localparam int STALL_LIMIT = 3000;
   localparam int SKID_ENTRIES = 2;
   localparam int SETTLE_PCLK = 10;
+  localparam int SNAPSHOT_RESET_CYCLES = 240;
 
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] WMARK = 12'h004;
@@ -276,6 +277,9 @@ module vlu_tb;
       if (core_judged && (dsp_ready || l1_req_valid || vrf_wr_valid))
         fail($sformatf("transfer offered in reset cycle %0d: dsp_ready %0d l1_req_valid %0d vrf_wr_valid %0d",
                        reset_cycles, dsp_ready, l1_req_valid, vrf_wr_valid));
+      if (core_judged && (l1_req_line != 0 || vrf_wr_vd != 0 || vrf_wr_data != 0 || vrf_wr_be != 0))
+        fail($sformatf("reset cycle %0d: l1_req_line %h, vrf_wr_vd %0d, vrf_wr_be %h, vrf_wr_data %s", reset_cycles,
+                       l1_req_line, vrf_wr_vd, vrf_wr_be, vrf_wr_data == 0 ? "zero" : "not zero"));
       reset_cycles++;
       core_judged = 1;
       was_in_reset = 1;
@@ -828,6 +832,60 @@ module vlu_tb;
     check_counters(0);
   endtask
 
+  // Hold a core reset in idle at three phases of the snapshot loop and read the counters
+  // through it. The reset must leave the snapshot alone, so every read that completes while
+  // rst_n is low returns the count from before the reset. A copy that a reset instead of a
+  // capture has changed is the copy that can mix old and cleared bits in silicon.
+  task automatic check_snapshot_in_reset();
+    logic [11:0] addresses [3];
+    logic [31:0] earlier [3];
+    logic [31:0] value;
+    int reads;
+    int changed;
+    int index;
+    bit low;
+    addresses = '{LOADS, PROBES, HITS};
+    for (int phase = 0; phase < 3; phase++) begin
+      use_set("isolated");
+      drain(20000);
+      u_apb.wait_cycles(SETTLE_PCLK + 1);
+      for (int k = 0; k < 3; k++)
+        u_apb.read(addresses[k], earlier[k]);
+      if (earlier[1] == 0)
+        fail("no probes counted before the reset held in idle");
+
+      // Start the reset one pclk cycle and three clk cycles later each time
+      u_apb.wait_cycles(phase);
+      clocks(3 * phase);
+      reads = 0;
+      changed = 0;
+      low = 1;
+      fork
+        begin
+          pulse_core_reset(SNAPSHOT_RESET_CYCLES);
+          low = 0;
+        end
+        while (low) begin
+          index = reads % 3;
+          u_apb.read(addresses[index], value);
+          if (low && value !== earlier[index]) begin
+            changed++;
+            if (changed <= 3)
+              fail($sformatf("counter at %h reads %0d in pclk cycle %0d with rst_n low, %0d before the reset",
+                             addresses[index], value, u_apb.cycle, earlier[index]));
+          end
+          reads++;
+        end
+      join
+      $display("%s: phase %0d: %0d reads while rst_n was low, %0d changed", test, phase, reads, changed);
+
+      // The first snapshot after the reset carries the cleared counters
+      u_apb.wait_cycles(SETTLE_PCLK - 2);
+      for (int k = 0; k < 3; k++)
+        u_apb.read_expect(addresses[k], 32'h0, 32'hFFFFFFFF, 0);
+    end
+  endtask
+
   task automatic run_core_reset();
     int resume;
     int limit = int'(SETTLE_PCLK * 10.0 / period_ns) + 4;
@@ -914,6 +972,33 @@ module vlu_tb;
     set_wmark(64, 128);
     drain(40000);
     check_counters(0);
+    check_snapshot_in_reset();
+    check_counters(0);
+    check_orphan_core_reset();
+  endtask
+
+  // A response while the core is in reset is ignored. One in the first cycle after the reset
+  // has no outstanding request, so it sets ERR_ORPHAN within 10 pclk cycles.
+  task automatic check_orphan_core_reset();
+    u_l1.orphan_hit = 1;
+    u_l1.orphan_in_reset = 1;
+    pulse_core_reset(6);
+    if (u_l1.orphan_in_reset)
+      fail("no response sent while the core was in reset");
+    u_apb.wait_cycles(SETTLE_PCLK + 1);
+    u_apb.read_expect(STATUS, 32'h0, 32'hFFFFFFFF, 0);
+    $display("%s: a response in the core reset left ERR_ORPHAN clear", test);
+
+    u_l1.orphan_hit = 0;
+    u_l1.orphan_after_reset = 1;
+    pulse_core_reset(3);
+    wait (!core_in_reset && !was_in_reset);
+    if (u_l1.orphan_after_reset || u_l1.orphan_request)
+      fail("no response sent in the first cycle after the core reset");
+    u_apb.wait_cycles(SETTLE_PCLK - 2);
+    u_apb.read_expect(STATUS, 32'h0001_0000, 32'hFFFFFFFF, 0);
+    u_apb.write_expect(STATUS, 32'h0001_0000, 0);
+    $display("%s: a response in the first cycle after the core reset set ERR_ORPHAN", test);
   endtask
 
   // An access that waits for the end of an APB reset begins its setup phase in the
@@ -997,6 +1082,37 @@ module vlu_tb;
     settle();
     drain(40000);
     check_counters(0);
+    check_orphan_apb_reset();
+  endtask
+
+  // The APB reset clears ERR_ORPHAN. An orphan response more than 10 pclk cycles before the
+  // reset must not set it again afterwards, and one during the reset must set it within 10 pclk
+  // cycles of the end of the reset.
+  task automatic check_orphan_apb_reset();
+    u_l1.orphan_hit = 0;
+    u_l1.orphan_request = 1;
+    u_apb.wait_cycles(SETTLE_PCLK + 1);
+    u_apb.read_expect(STATUS, 32'h0001_0000, 32'hFFFFFFFF, 0);
+    pulse_apb_reset(4);
+    u_apb.read_expect(STATUS, 32'h0, 32'h0001_0000, 0);
+    u_apb.wait_cycles(SETTLE_PCLK);
+    u_apb.read_expect(STATUS, 32'h0, 32'hFFFFFFFF, 0);
+    $display("%s: an orphan response before the APB reset stayed cleared after it", test);
+
+    fork
+      pulse_apb_reset(12);
+      begin
+        u_apb.wait_cycles(6);
+        u_l1.orphan_hit = 1;
+        u_l1.orphan_request = 1;
+      end
+    join
+    if (u_l1.orphan_request)
+      fail("no response sent during the APB reset");
+    u_apb.wait_cycles(SETTLE_PCLK);
+    u_apb.read_expect(STATUS, 32'h0001_0000, 32'hFFFFFFFF, 0);
+    u_apb.write_expect(STATUS, 32'h0001_0000, 0);
+    $display("%s: an orphan response during the APB reset set ERR_ORPHAN after it", test);
   endtask
 
   task automatic run_apb_regs();
@@ -1123,6 +1239,45 @@ module vlu_tb;
     $display("%s: orphan responses flagged and cleared", test);
     check_orphan_after_clear();
     check_counters(0);
+    check_status_pairs();
+    check_counters(0);
+  endtask
+
+  // Poll STATUS while single-group loads miss one at a time from an idle unit. A group holds
+  // its replay entry only while its load is in flight, and both fields come from one clk cycle,
+  // so no read may show more entries in use than loads in flight. Each load is released one
+  // clk cycle later against pclk than the one before, which crosses every phase of the
+  // snapshot loop.
+  task automatic check_status_pairs();
+    logic [31:0] value;
+    bit polling = 1;
+    int reads = 0;
+    int busy = 0;
+    use_set("isolated");
+    u_dispatch.limit = 0;
+    cache(1, 1, 100, 0, 0, 40, 40, 0);
+    fork
+      begin
+        for (int i = 0; i < u_dispatch.load_count; i++) begin
+          @(posedge pclk);
+          clocks(i);
+          u_dispatch.limit = i + 1;
+          drain(2000);
+        end
+        polling = 0;
+      end
+      while (polling) begin
+        u_apb.read(STATUS, value);
+        reads++;
+        busy += int'(value[15:8] != 0);
+        if (value[15:8] > 8'(value[6:0]))
+          fail($sformatf("STATUS reads %h: %0d replay entries in use with %0d loads in flight", value,
+                         value[15:8], value[6:0]));
+      end
+    join
+    if (busy == 0)
+      fail("no STATUS read showed a replay entry in use");
+    $display("%s: %0d STATUS reads with single-group loads, %0d showing replay entries in use", test, reads, busy);
   endtask
 
   // Send an orphan response in the first or second pclk cycle after a clear completes.

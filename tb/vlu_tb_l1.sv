@@ -65,6 +65,9 @@ module vlu_tb_l1 (
   int calibration_load = 0;
   bit orphan_request = 0;
   bit orphan_hit = 0;
+  bit orphan_in_reset = 0;
+  bit orphan_after_reset = 0;
+  bit reset_before = 0;
   int cap_replay = 128;
 
   // Ready policy: 0 always, 1 random, 2 random stretches
@@ -635,12 +638,24 @@ module vlu_tb_l1 (
       mshr_parked_now[m] = 0;
 
     // Take requests up to the third edge after rst_n falls, and answer none of them
+    // A response asked for in reset is sent once the domain's registers are in reset.
     if (in_reset) begin
       l1_req_ready = reset_entry && ready_policy();
-      l1_rsp_valid = 0;
+      l1_rsp_valid = orphan_in_reset && !reset_entry;
+      l1_rsp_hit = orphan_hit;
       l1_fill_valid = 0;
+      if (l1_rsp_valid)
+        orphan_in_reset = 0;
+      reset_before = 1;
       return;
     end
+
+    // Send a response in the first cycle after the reset when asked
+    if (reset_before && orphan_after_reset) begin
+      orphan_request = 1;
+      orphan_after_reset = 0;
+    end
+    reset_before = 0;
 
     l1_req_ready = scripted ? !script_low.exists(cycle - script_base) && !force_low : ready_policy();
     low_cycles = l1_req_ready ? 0 : low_cycles + 1;
