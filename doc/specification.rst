@@ -438,21 +438,103 @@ keeps all gaps above 14 µm.
 Power grid
 ==========
 
-=========  ===========  =======================================================================
-Layer      Direction    Use
-=========  ===========  =======================================================================
-M1, M2     along rows   rails of the standard-cell rows
-M5         vertical     straps, joined to the rails and, over each macro, to its M4 rails
-M6         horizontal   straps
-M7         vertical     mesh, shared with signals
-M8         horizontal   mesh
-M9         vertical     mesh and the block's supply pins
-=========  ===========  =======================================================================
+The grid carries each supply from the block's pins on M9 down to the rails of the
+standard-cell rows and to the M4 rails of the 12 macros. The macros draw most of the current,
+so the merge row sets the pitches of the grid.
 
-The static drop limit is 2.5% of the supply on each rail, 15.75 mV at 0.63 V. The analysis
-takes 1.5 mW for each macro, about 2.4 mA at 0.63 V and 29 mA for all 12, and takes the logic
-current from the activity of the sustained workload run. The block is one flat level, so the
-whole limit belongs to it, and the chip must budget its own drop on top.
+==============  ==========  =========  =========  ===============================================
+Layer           Direction   Width      Pitch      Use
+==============  ==========  =========  =========  ===============================================
+M1, M2          along rows  0.018 µm   0.54 µm    rails, joined to the M5 straps by via stacks
+M5              vertical    0.12 µm    5.4 µm     core straps, cut around each macro and its halo
+M5 over macros  vertical    0.216 µm   1.8 µm     three or four a net over each macro, joined to
+                                                  its M4 rails
+M6              horizontal  0.288 µm   5.4 µm     straps
+M7              vertical    0.544 µm   5.4 µm     mesh, shared with signals
+M8              horizontal  1.6 µm     5.4 µm     mesh
+M9              vertical    1.6 µm     10.8 µm    mesh and the block's supply pins, 18 a net
+==============  ==========  =========  =========  ===============================================
+
+The pitch is that of one net, and the VDD and VSS straps of a layer alternate. The vias
+between M6 and M9 are placed at a cut pitch of 0.08 µm (V6, V7) and 0.114 µm (V8), because
+the default arrays break the cut spacing rules of the kit.
+
+Load
+----
+
+The static drop limit is 2.5% of the supply on each rail. The sign-off analysis runs at the
+typical corner, 0.7 V, so the limit is 17.5 mV. It takes the logic current from the sustained
+workload run and adds the 1.5 mW of the specification to each macro's own Liberty power, so
+each macro draws 5.96 mW (8.5 mA) and the 12 macros draw 72 mW of the block's 102 mW. These
+macro figures are estimates. Spread over its outline (8.36 µm by 28 µm), a macro draws
+36 µA/µm², against about 2 µA/µm² for the logic.
+
+The analysis feeds each net over all of its M9 pins at the ideal supply. In the processor the
+block is one of eight, and the core and chip grids above its M9 pins drop as well, so the
+block keeps its own worst drop to 7 mV (1%) and leaves the rest of the limit to the levels
+above.
+
+Budget
+------
+
+A strap of resistance r per µm that collects a current j per µm and is fed at points a
+distance L apart drops j·r·L²/8 at its middle. Over a macro, a strap at a pitch of 5.4 µm
+collects j = 36 µA/µm² × 5.4 µm = 0.196 mA/µm. The sheet resistances are those of the
+sign-off analysis (0.463 Ω on M5, 0.38 Ω on M6, 0.401 Ω on M7 to M9, 11.8 Ω a cut on V4 and
+V5, 8.2 Ω on V6 and V7, 6.3 Ω on V8). The 7 mV of the worst macro are split as follows.
+
+===================  ==========  ======  ========  ===============================================
+Part                 Levels      Budget  Estimate  Derivation
+===================  ==========  ======  ========  ===============================================
+macro pins           M4, V4      1.5 mV  1.4 mV    the analysis takes each M4 rail's 0.47 mA at
+                                                   its centre, so the middle pair of macro straps
+                                                   stands beside the centre, and half of that
+                                                   current crosses one 2-cut via (5.9 Ω)
+macro straps         M5, V5      2.5 mV  2.5 mV    three 0.216 µm straps a net carry 0.10 mA/µm
+                                                   between M6 straps 5.4 µm apart (0.8 mV), and
+                                                   cross M6 15 times with 4 cuts each, 0.20 Ω
+                                                   for 8.5 mA (1.7 mV)
+core straps          M6, V6      1.5 mV  1.35 mV   M6 at 1.32 Ω/µm fed by M7 every 5.4 µm
+                                                   (0.94 mV), one 21-cut V6 array (0.39 Ω) for
+                                                   each 1.06 mA (0.41 mV)
+mesh                 M7 to V8    1.5 mV  1.35 mV   M7 at 0.737 Ω/µm fed by M8 every 5.4 µm
+                                                   (0.53 mV), M8 at 0.25 Ω/µm fed by M9 every
+                                                   10.8 µm (0.71 mV), V7 and V8 under 0.1 mV
+total                            7 mV    6.6 mV
+===================  ==========  ======  ========  ===============================================
+
+The M7 pitch sets the run along M6, which would drop 3.8 mV at 10.8 µm and 15 mV at 21.6 µm,
+so M7 follows the 5.4 µm pitch of the straps below it. For the same reason M8 follows it too,
+since M7 would drop 8.4 mV between M8 straps 21.6 µm apart. M8 and M9 carry no signals, so
+their pitch costs no routing. A cell's path has its rails and via stacks in place of the macro
+pins and straps, under the same 4 mV. The estimates are upper bounds, because they take the
+macro's density over the whole strap.
+
+Routing resources
+-----------------
+
+Signals route on M2 to M7. A track counts as taken where a wire of minimum width on it would
+break the 72 nm spacing to a wide strap. Over the whole core, the grid takes these shares of
+the track length, as ``scripts/grid_tracks.py`` counts them on the grid that ``flow/pdn.tcl``
+builds on the floorplan database of run r24.
+
+=====  ==================  ===============  =======================
+Layer  Grid of run r24     This grid        Signal wire in run r24
+=====  ==================  ===============  =======================
+M2     16.6%               16.6%            146 mm
+M3     via stacks only     via stacks only  233 mm
+M4     via stacks only     via stacks only  225 mm
+M5     9.5%                10.6%            90 mm
+M6     16.0%               16.1%            136 mm
+M7     6.8%                26.6%            11 mm, 3% of its tracks
+=====  ==================  ===============  =======================
+
+M3 and M4 lose only the landing pads of the via stacks under the M5 straps, which did not
+change. The grid spends the change on M7, which signals hardly use, and leaves M2 to M6 as
+they were, apart from the wider straps over the macros.
+
+The drop of this grid on the routed database of run r24 is given in the run record "Static IR
+drop".
 
 Clock structure
 ===============
