@@ -26,8 +26,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Extracted slack of the worst endpoints
 read_spef $::env(RC_SPEF)
 set extracted {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count $endpoint_count -endpoint_path_count 1 -sort_by_slack] {
-    dict set extracted [$path_end pin] [expr {[$path_end slack] * 1e12}]
+set path_ends [find_timing_paths -path_delay max -group_path_count $endpoint_count -endpoint_path_count 1 -sort_by_slack]
+foreach path_end [lrange [lsort -real -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $path_ends] 0 [expr {$endpoint_count - 1}]] {
+    dict set extracted [$path_end pin] [list [expr {[$path_end slack] * 1e12}] \
+        [expr {[$path_end data_arrival_time] * 1e12}] [expr {[$path_end data_required_time] * 1e12}]]
 }
 if {[dict size $extracted] < $endpoint_count} {
     error "rc_correlate: only [dict size $extracted] endpoints found"
@@ -45,17 +47,25 @@ estimate_parasitics -global_routing
 puts "Estimated parasitics from the global route"
 
 set stream [open $::env(RC_TABLE) w]
-puts $stream "endpoint,extracted_ps,estimated_ps,difference_ps"
+puts $stream "endpoint,extracted_ps,estimated_ps,difference_ps,arrival_difference_ps,required_difference_ps"
 set differences {}
-dict for {pin slack} $extracted {
+set arrival_total 0.0
+set required_total 0.0
+dict for {pin figures} $extracted {
+    lassign $figures slack arrival required
     set path_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
     if {$path_end eq ""} {
         error "rc_correlate: [get_full_name $pin] has no estimated path"
     }
     set estimated [expr {[$path_end slack] * 1e12}]
     set difference [expr {$estimated - $slack}]
+    set arrival_difference [expr {[$path_end data_arrival_time] * 1e12 - $arrival}]
+    set required_difference [expr {[$path_end data_required_time] * 1e12 - $required}]
+    set arrival_total [expr {$arrival_total + $arrival_difference}]
+    set required_total [expr {$required_total + $required_difference}]
     lappend differences $difference
-    puts $stream [format "%s,%.1f,%.1f,%.1f" [get_full_name $pin] $slack $estimated $difference]
+    puts $stream [format "%s,%.1f,%.1f,%.1f,%.1f,%.1f" [get_full_name $pin] $slack $estimated $difference \
+        $arrival_difference $required_difference]
 }
 close $stream
 
@@ -71,3 +81,5 @@ foreach difference $differences {
 puts [format "Endpoints %d, estimated minus extracted slack: mean %.1f ps, min %.1f, median %.1f, max %.1f, within 15 ps %d" \
     [llength $differences] [expr {$total / [llength $differences]}] [lindex $sorted 0] \
     [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end] $within]
+puts [format "Mean estimated minus extracted data arrival %.1f ps, required time %.1f ps" \
+    [expr {$arrival_total / [llength $differences]}] [expr {$required_total / [llength $differences]}]]
