@@ -27,7 +27,8 @@ PDN_INPUTS := $(BUILD)/2_floorplan.odb $(PLATFORM) flow/settings/floorplan.tcl f
 PLACE_INPUTS := $(BUILD)/3_pdn.odb $(PLATFORM) $(SDC) flow/settings/place.tcl flow/place.tcl flow/scan_enable.tcl \
 	flow/reports.tcl
 SCAN_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) flow/settings/floorplan.tcl flow/settings/scan.tcl flow/scan.tcl
-CTS_INPUTS := $(BUILD)/5_scan.odb $(PLATFORM) $(SDC) flow/settings/cts.tcl flow/cts.tcl flow/reports.tcl
+CTS_INPUTS := $(BUILD)/5_scan.odb $(PLATFORM) $(SDC) flow/settings/cts.tcl flow/cts.tcl flow/reports.tcl \
+	flow/scan_restitch.tcl flow/settings/scan.tcl flow/settings/floorplan.tcl
 GROUTE_INPUTS := $(BUILD)/6_cts.odb $(PLATFORM) $(SDC) flow/settings/route.tcl flow/groute.tcl flow/reports.tcl
 DROUTE_INPUTS := $(BUILD)/7_groute.odb $(PLATFORM) flow/settings/route.tcl flow/droute.tcl
 EXTRACT_INPUTS := $(PLATFORM) $(SDC) flow/settings/route.tcl flow/extract.tcl flow/reports.tcl

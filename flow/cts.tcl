@@ -173,14 +173,227 @@ for {set round 0} {$round < $gate_tap_rounds} {incr round} {
         break
     }
 }
+report_step "clock gate taps"
+
+# Return the net at the top of a clock net's buffer tree: a clock gate's output or the port's net
+proc tree_source {net} {
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Return whether an instance pin is a register's clock pin, macros and clock gates aside
+proc register_clock_pin {iterm} {
+    global macro_name
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [$master getName] eq $macro_name} {
+        return 0
+    }
+    return [expr {![string match ICG* [$master getName]]}]
+}
+
+# Return the leaf nets of every tree, keyed by the tree's top net, each with its buffer's place
+# and its registers' mean arrival
+proc leaf_nets {} {
+    global block
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver NULL
+        set arrivals {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[register_clock_pin $iterm]} {
+                lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [llength $arrivals] == 0} {
+            continue
+        }
+        lassign [$driver getLocation] x y
+        set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        dict lappend leaves [[tree_source $net] getName] [list $net $x $y $arrival]
+    }
+    return $leaves
+}
+
+# Return the leaf net of one tree within reach of a point whose arrival is nearest the wanted
+# one, with that arrival, or nothing. A leaf that has taken its share of new registers in this
+# round is passed over, because its arrival was measured before they came.
+proc nearest_leaf {source x y wanted} {
+    global leaves leaf_reach leaf_distance_cost leaf_new_sinks leaf_taken dbu
+    set best ""
+    set best_cost 1e9
+    foreach leaf [dict get $leaves $source] {
+        lassign $leaf net leaf_x leaf_y arrival
+        set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+        if {$distance > $leaf_reach || ([dict exists $leaf_taken $net] && [dict get $leaf_taken $net] >= $leaf_new_sinks)} {
+            continue
+        }
+        set cost [expr {abs($arrival - $wanted) + $leaf_distance_cost * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $net $arrival]
+        }
+    }
+    return $best
+}
+
+# Move one register clock pin to another leaf of its own tree if that brings its arrival at
+# least the given gain (ps) nearer the wanted one, and return 1 if it moved
+proc move_to_leaf {iterm wanted error gain} {
+    global leaves leaf_taken
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set source [[tree_source $net] getName]
+    if {![dict exists $leaves $source]} {
+        return 0
+    }
+    lassign [nearest_leaf $source $x $y $wanted] leaf arrival
+    if {$leaf eq "" || $leaf eq $net || abs($arrival - $wanted) > $error - $gain} {
+        return 0
+    }
+    $iterm disconnect
+    $iterm connect $leaf
+    dict incr leaf_taken $leaf
+    return 1
+}
+
+# Return the leaf's registers' mean arrival for a clock pin's net
+proc leaf_arrival {net} {
+    global leaves
+    set source [[tree_source $net] getName]
+    if {![dict exists $leaves $source]} {
+        return 0.0
+    }
+    foreach leaf [dict get $leaves $source] {
+        if {[lindex $leaf 0] eq $net} {
+            return [lindex $leaf 3]
+        }
+    }
+}
+
+# Move the registers that hang far from their leaf buffer, or see a slow clock edge, to a near
+# leaf of the same tree. The tree builder splits a gated tree into leaves of equal count, so a
+# gated group spread across the core can leave a few registers on a leaf buffer 80 µm away.
 estimate_parasitics -placement
+set leaves [leaf_nets]
+set leaf_taken {}
+set moved 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![register_clock_pin $iterm]} {
+        continue
+    }
+    set net [$iterm getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    if {$distance > $leaf_reach || [get_property $pin slew_max] > $leaf_slew_limit} {
+        incr moved [move_to_leaf $iterm [leaf_arrival $net] $port_tolerance 0.0]
+    }
+}
+puts "Moved $moved registers to a nearer leaf"
+
+# Find the registers of clk that capture inputs or launch outputs
+set port_registers {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] in {clk pclk scan_en}} {
+        continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "D"} {
+            dict set port_registers [get_cells -of_objects $pin] 1
+        }
+    }
+}
+foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+            dict set port_registers [get_cells -of_objects $pin] 1
+        }
+    }
+}
+set port_clock_pins {}
+foreach cell [dict keys $port_registers] {
+    foreach pin [get_pins -of_objects $cell] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[register_clock_pin $iterm] && [tree_root [$iterm getNet]] ne "pclk"} {
+            lappend port_clock_pins $pin
+        }
+    }
+}
+puts "Found [llength $port_clock_pins] port registers of clk"
+
+# Steer the port registers to the leaf within reach whose arrival is nearest the register mean,
+# because sign-off judges each of them against that mean. A gated tree across the whole core,
+# such as a dispatch entry's, keeps its group mean on the target but spreads 100 ps inside.
+for {set round 0} {$round < $port_rounds} {incr round} {
+    estimate_parasitics -placement
+    set leaves [leaf_nets]
+    set leaf_taken {}
+    set mean [mean_register_arrival clk]
+    set outside {}
+    foreach pin $port_clock_pins {
+        set error [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+        if {$error > $port_tolerance} {
+            lappend outside [list $error $pin]
+        }
+    }
+    set moved 0
+    foreach entry [lsort -real -decreasing -index 0 $outside] {
+        lassign $entry error pin
+        incr moved [move_to_leaf [sta::sta_to_db_pin $pin] $mean $error $port_min_gain]
+    }
+    puts "Round $round of port register leaves moved $moved registers"
+    if {$moved == 0} {
+        break
+    }
+}
+
+# Report the port registers, the gated groups and the clock pin slew
+estimate_parasitics -placement
+set mean [mean_register_arrival clk]
+set errors [lmap pin $port_clock_pins {expr {[get_property $pin arrival_max_rise] - $mean}}]
+puts [format "Port registers of clk %+.1f to %+.1f ps from the register mean %.1f ps" \
+    [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $mean]
 foreach gate $gates {
     set arrivals [lmap pin [gated_sinks $gate] {get_property $pin arrival_max_rise}]
-    puts [format "Clock gate %-45s %4d registers, %+6.1f to %+6.1f ps from the target" [$gate getName] \
-        [llength $arrivals] [expr {[tcl::mathfunc::min {*}$arrivals] - $gate_target}] \
+    set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "Clock gate %-45s %4d registers, mean %+6.1f, %+6.1f to %+6.1f ps from the target" \
+        [$gate getName] [llength $arrivals] [expr {$group_mean - $gate_target}] \
+        [expr {[tcl::mathfunc::min {*}$arrivals] - $gate_target}] \
         [expr {[tcl::mathfunc::max {*}$arrivals] - $gate_target}]]
 }
-report_step "clock gate taps"
+set slews {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[register_clock_pin [sta::sta_to_db_pin $pin]]} {
+        lappend slews [get_property $pin slew_max]
+    }
+}
+puts [format "Worst register clock pin slew %.1f ps" [tcl::mathfunc::max {*}$slews]]
+report_step "leaf repair"
 
 # Give each macro clock pin its own buffer beside it, fed from the clk tree buffer output
 # whose arrival puts the pin at its target. Each tap is corrected from the arrival that the
@@ -277,6 +490,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_step "legalization"
+
+source flow/scan_restitch.tcl
 
 # Repair setup, then hold at both corners, in functional mode
 set_case_analysis 0 [get_ports scan_en]

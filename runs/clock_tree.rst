@@ -79,3 +79,89 @@ after legalization.
 
 Not checked here: the port registers' spread about the mean at each corner, the clock slew
 limit and shift-mode timing, which the sign-off run measures.
+
+Leaf repair after the first sign-off
+------------------------------------
+
+The sign-off run r24 failed the clock slew limit at five crossbar registers and found the port
+registers of ``clk`` up to 61.2 ps from the mean arrival at SS, against 62.5 ps. Both were
+traced on r24's routed database with its SPEF, and on the clock tree database of r19.
+
+The five registers (``u_merge.xbar_data[14]``, ``[26]``, ``[33]``, ``[41]`` and ``[46]``) sit
+behind the clock gate of crossbar slice 0, whose 64 registers spread over 134 µm of the merge
+row. The tree builder splits a gated tree into leaves of equal count, and it gave these five
+to the leaf buffer ``clkbuf_3_4_0_u_xbar.g_bank[0].gated_clk`` at (132.5, 50.2), 78 µm from
+the farthest. The BUFx12 drives its 7 loads with a 20 ps edge, and the 87 µm leaf wire
+(18.2 fF routed) slows it to 75 ps. The driver, the fanout and the clock gate are not the
+cause. At TT on the routed SPEF:
+
+.. code-block:: text
+
+   clknet_3_4_0_u_xbar.g_bank\[0\].gated_clk  BUFx12 at (132.5, 50.2), 7 loads, 86.7 µm
+     u_merge.xbar_data[0]   (133.2, 56.6)  slew 25.2
+     u_merge.xbar_data[41]  (101.7, 57.6)  slew 62.5
+     u_merge.xbar_data[46]  ( 53.8, 50.9)  slew 75.0
+
+Every port register beyond 40 ps belongs to a dispatch entry, apart from a few extract
+response words on two late leaves of the ungated tree. Each entry's clock gate drives 631
+registers spread over 117 µm by 70 µm. The gate move brings the group's mean to the target,
+but inside the group the leaves spread over 106 ps (r19). The late end hangs on
+``clknet_3_5_0_u_dispatch.g_entry[0].u_gate.gated_clk``, a branch of 118 µm with 10 loads,
+whose slow edge makes each leaf BUFx8 behind it take 102 ps at SS. Registers hung directly on
+a branch buffer give the early end.
+
+.. code-block:: text
+
+   port registers of clk at SS, routed (r24)   -47.3 to +61.2 ps about the mean of 376.4 ps
+     +61.2  u_dispatch.entry_index[948]   clknet_leaf_0_u_dispatch.g_entry[0].u_gate.gated_clk
+     -47.3  u_dispatch.entry_index[671]   clknet_3_0_0_u_dispatch.g_entry[0].u_gate.gated_clk
+
+The stage now repairs the leaves between the clock gate moves and the macro taps. It never
+moves a register out of the tree of its own clock gate, so the gating is unchanged:
+
+* A register whose clock pin lies more than 40 µm from its leaf buffer, or sees a slew above
+  50 ps at SS, moves to a leaf of the same tree within 40 µm whose arrival is within 15 ps of
+  its old leaf's.
+* The 2,658 registers that capture inputs or launch outputs of ``clk`` are found from the
+  fanout of the inputs and the fanin of the outputs. Each one more than 15 ps from the mean
+  moves, worst first, to the leaf of its own tree within 40 µm whose arrival is nearest the
+  mean, if that gains at least 5 ps. A leaf takes at most four new registers a round, since
+  its arrival was measured before they came, and there are three rounds.
+
+The layer RC calibration landed after r19, so the stage was run twice on r19's scan database
+at 3 threads: once as committed before this change (the reference run) and once with the leaf
+repair. Slew and spread were measured in separate sessions on each run's database with
+placement parasitics, one corner each, with the mean taken midway between early and late
+arrival as sign-off takes it.
+
+=================================================  ==============  ==============  ==============
+Figure (placement parasitics)                      r19             reference run   leaf repair
+=================================================  ==============  ==============  ==============
+Worst register clock pin slew at SS                65.8 ps         not read        49.0 ps
+Port registers of clk from the mean at SS         -43.8 to +47.4  not read        -30.0 to +45.0
+Clock gate groups, every register from the target  -45.7 to +60.6  -59.1 to +51.0  -59.1 to +51.0
+Macro pins more than 8 ps from their target        11 of 24        6 of 24         6 of 24
+Setup WNS before repair                            -79.0 ps        -95.8 ps        -95.8 ps
+Setup endpoints failing before repair              219             617             529
+Hold endpoints failing before repair               4,487           3,716           3,956
+Setup WNS, TNS after repair                        +1.6 ps, 0      +3.2 ps, 0      not finished
+Hold WNS after repair                              +2.7 ps         +0.7 ps         not finished
+Hold buffers                                       7,382           6,355           not finished
+=================================================  ==============  ==============  ==============
+
+The r19 column for slew and port registers was measured again on r19's database with the
+calibrated RC, the port registers midway between early and late arrival. Its other figures
+are from its log. The leaf repair run's slew and port registers are the stage's own report,
+on the late arrival at SS, so they are not exactly comparable with the r19 column.
+
+The slew repair moved 7 registers and brought the worst clock pin to 49.0 ps at SS. The port
+registers' early end rose from -47 ps to -30 ps, but the late end stayed at +45 ps, because
+every leaf within 40 µm of the late dispatch registers hangs on the same slow branch. Moving
+registers cannot fix that branch. The next step is to steer the leaf buffers behind it, as the
+macro taps are steered, so that their input comes from an earlier net of the same gated tree.
+
+Not checked: the repair and hold figures of the leaf repair run, which had not finished when
+this record was written, and the clock pin slew at TT in a session of its own. The hold
+endpoints before repair rose by 240 against the reference run, so the hold buffer count must
+be read before this change is taken. The routed slew and port spread come only with the next
+full flow and sign-off run.

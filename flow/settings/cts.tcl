@@ -11,11 +11,14 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 
 # Lead (ps) of each macro clock pin over the registers' mean arrival at the slow corner, the
-# first match counting. The write clocks lead by 40 ps, which covers the hold time of the
-# macro inputs at the fast corner. The replay macros' read clock lags by 40 ps instead,
-# because the wakeup loop ends at their read address and starts at registers on late leaves.
+# first match counting. The write clocks lead by 80 ps, which is about 40 ps at the fast
+# corner, where the macro inputs need 50 ps of hold; their setup has about 700 ps to spare.
+# The other read clocks lead by 40 ps to give the read paths time. The replay macros' read
+# clock lags by 40 ps instead, because the wakeup loop ends at their read address and starts
+# at registers on late leaves.
 set macro_clock_leads {
     {u_replay.* rclk -40.0}
+    {* wclk 80.0}
     {* * 40.0}
 }
 set macro_clock_pins {rclk wclk}
@@ -39,6 +42,24 @@ set macro_tap_distance_cost 0.2
 # mean arrival to the register mean
 set gate_tap_rounds 4
 set gate_tap_tolerance 10.0
+
+# Leaf repair. A register whose clock pin lies farther than the reach (µm) from its leaf buffer,
+# or whose clock slew at the slow corner exceeds the limit (ps), moves to a leaf of the same
+# tree within reach. The limit is judged on placement parasitics and leaves room below the
+# specification's 60 ps at the typical corner, because the routed leaf wires came out slower.
+set leaf_reach 40.0
+set leaf_slew_limit 50.0
+
+# Cost of a leaf's distance (ps per µm) against its arrival error, and the registers that one
+# leaf may take in each round
+set leaf_distance_cost 0.5
+set leaf_new_sinks 4
+
+# Rounds and tolerance (ps) of the port register moves, which bring each register that captures
+# an input or launches an output of clk near the register mean
+set port_rounds 3
+set port_tolerance 15.0
+set port_min_gain 5.0
 
 # Repair after the tree
 set repair_tns_percent 100

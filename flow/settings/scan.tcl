@@ -13,3 +13,9 @@ set scan_in_buffer BUFx2_ASAP7_75t_L
 
 # First stages of the synchronizers, which must never end a chain
 set sync_first_stage_pattern {*_sync.stage1*}
+
+# Chains stitched again after the clock tree sweep their leaves in windows of this width (µm),
+# latest leaf first in each window. Neighbours whose clock lags by more than the limit (ps) are
+# counted in the log.
+set scan_restitch_window 10.0
+set scan_restitch_lag_limit 10.0
