@@ -138,6 +138,16 @@ $(BUILD)/9_final.gds: $(BUILD)/9_final.odb
 		-rd in_def=$(BUILD)/9_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
 		-rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
 
+# Fit the flow's layer RC to the extraction of a detailed route. It rewrites the committed
+# flow/settings/layer_rc.csv, which every stage reads, so it runs only when asked for.
+RC_SOURCE ?= the extraction of $(BUILD)/8_route.spef
+.PHONY: rc-calibration
+rc-calibration:
+	@test -f $(BUILD)/9_final.def -a -f $(BUILD)/8_route.spef \
+		|| { echo "No $(BUILD)/9_final.def or $(BUILD)/8_route.spef: route and extract first"; exit 1; }
+	python3 scripts/rc_calibrate.py $(BUILD)/9_final.def $(BUILD)/8_route.spef flow/settings/layer_rc.csv \
+		--source "$(RC_SOURCE)" --output flow/settings/layer_rc.csv
+
 # Make the late kit update from the installed kit into the build folder, and check that
 # exactly the intended entries changed by exactly the intended factors
 KIT_UPDATE := build/kit_update
