@@ -32,7 +32,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_step "repair_design"
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $repair_max_passes
 report_step "setup repair"
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
@@ -57,7 +57,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_step "last repair_design"
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $repair_max_passes
 report_step "last setup repair"
 unset_case_analysis [get_ports scan_en]
 set hold_misses [sta::endpoint_violation_count min]
@@ -71,19 +71,22 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_last.rpt
 report_step "last global route"
 
-# Report
+# Report setup as the func mode sees it, with the scan enable held low, and hold with the
+# enable free, which covers the shift paths too
 check_placement -verbose
+source flow/reports.tcl
 estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/7_groute_setup.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_path_groups $reports/7_groute_path_groups.rpt
+unset_case_analysis [get_ports scan_en]
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/7_groute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_groute_electrical.rpt
-report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_tns -digits 1
 report_design_area
-source flow/reports.tcl
 report_vt_mix
-report_path_groups $reports/7_groute_path_groups.rpt
 
 # Fail on overflow after the database is written, so that the congestion can be inspected
 write_db $build_dir/7_groute.odb

@@ -71,7 +71,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_step "repair_design"
 puts "Slew and capacitance violations left: [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count]"
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_max_passes
+repair_timing -setup -setup_margin $routed_setup_margin -repair_tns $repair_tns_percent -max_passes $repair_max_passes
 report_step "setup repair"
 # What the repair believes: new nets have no extracted parasitics until the next extraction
 report_worst_slack -max -digits 1

@@ -54,6 +54,8 @@ foreach vt {L SL} {
 # takes fewer threads than the route.
 set repair_threads 8
 set repair_route_attempts 4
+# Setup margin (ps) on routed parasitics, kept for the late kit update's heavier wires
+set routed_setup_margin 20.0
 # Hold margin (ps) on routed parasitics, over the 9 ps by which sign-off's fast-corner hold
 # read worse than the flow's on run r24
 set routed_hold_margin 12.0
