@@ -129,13 +129,13 @@ moves a register out of the tree of its own clock gate, so the gating is unchang
   its arrival was measured before they came, and there are three rounds.
 
 The layer RC calibration landed after r19, so the stage was run twice on r19's scan database
-at 3 threads: once as committed before this change (the reference run) and once with the leaf
-repair. Slew and spread were measured in separate sessions on each run's database with
+at 3 threads: once as committed before this change (r28, the control run of
+runs/hold_buffers.rst) and once with the leaf repair (r30). Slew and spread were measured in separate sessions on each run's database with
 placement parasitics, one corner each, with the mean taken midway between early and late
 arrival as sign-off takes it.
 
 =================================================  ==============  ==============  ==============
-Figure (placement parasitics)                      r19             reference run   leaf repair
+Figure (placement parasitics)                      r19             r28             r30, leaf repair
 =================================================  ==============  ==============  ==============
 Worst register clock pin slew at SS                65.8 ps         not read        49.0 ps
 Port registers of clk from the mean at SS         -43.8 to +47.4  not read        -30.0 to +45.0
@@ -151,7 +151,7 @@ Hold buffers                                       7,382           6,355        
 
 The r19 column for slew and port registers was measured again on r19's database with the
 calibrated RC, the port registers midway between early and late arrival. Its other figures
-are from its log. The leaf repair run's slew and port registers are the stage's own report,
+are from its log. The slew and port registers are the stage's own report,
 on the late arrival at SS, so they are not exactly comparable with the r19 column.
 
 The slew repair moved 7 registers and brought the worst clock pin to 49.0 ps at SS. The port
@@ -160,8 +160,7 @@ every leaf within 40 µm of the late dispatch registers hangs on the same slow b
 registers cannot fix that branch. The next step is to steer the leaf buffers behind it, as the
 macro taps are steered, so that their input comes from an earlier net of the same gated tree.
 
-Not checked: the repair and hold figures of the leaf repair run, which had not finished when
-this record was written, and the clock pin slew at TT in a session of its own. The hold
-endpoints before repair rose by 240 against the reference run, so the hold buffer count must
-be read before this change is taken. The routed slew and port spread come only with the next
+Not checked: the repair and hold figures of r30, which was stopped during its hold repair, and the clock pin slew at TT in a session of its own. The hold
+endpoints before repair rose by 240 against r28. The change was taken together with the scan
+restitching of runs/hold_buffers.rst, and run r26 gives their joint hold buffer count. The routed slew and port spread come only with the next
 full flow and sign-off run.

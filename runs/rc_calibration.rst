@@ -87,5 +87,21 @@ estimated about 40 ps late, which cancels in the slack. A layer table cannot exp
 density, so the flow repairs before routing with a setup margin, and the post-route repair
 works on the extraction itself.
 
+Run r25 (commit b8472ea, the RTL and flow of r19 with the calibrated table, 15% slew and
+10% capacitance margins in repair_design) went through global route. Every func-mode path
+met there (worst 0.0 ps, from ``u_replay.fill_mshr`` to ``replay_entry``; the stage's own
+report read -47.3 ps only because it timed ``scan_en`` paths, which neither sign-off mode
+times). It inserted 3,963 hold buffers at the clock tree and 686 at global route, against
+7,382 and 1,950 in r19, and its cell area reached 65% of the core. Given the estimate's
+optimism above, a route of r25 would still miss, so r25 was not routed.
+
+=================  ==========  ==========  ==========
+Stage (r25)        Setup WNS   Hold WNS    Area
+=================  ==========  ==========  ==========
+Placement          +0.8 ps     +24.1 ps    13,373 um2
+Clock tree         +3.4 ps     +0.7 ps     14,632 um2
+Global route       0.0 ps      +2.5 ps     14,928 um2
+=================  ==========  ==========  ==========
+
 Not done: a density-dependent correction of the estimate, a separate table for the clock
 nets, and the same comparison on a route made with the calibrated table (r25 onwards).

@@ -28,3 +28,10 @@ r21,e20fc3d,routed extraction (before the ECO),4,-0.1486,-16.606,-0.0141,,0,1451
 r22,pre-e20fc3d,routed ECO (stopped by DRT-1231),4,,,,,,,,first_full_pass.rst
 r23,0aacc68,routed ECO (repair done; route unfinished),4,,,,,,,,first_full_pass.rst
 r24,88a0fc0,full sign-off run on the routed database before its ECO,4,-0.1486,-16.990,-0.0090,,0,,,first_full_pass.rst
+r25,b8472ea,placement (calibrated layer RC),4,0.0008,0.0,0.0241,,,13373,,rc_calibration.rst
+r25,b8472ea,clock tree (calibrated layer RC),4,0.0034,0.0,0.0007,,,14632,,rc_calibration.rst
+r25,b8472ea,global route (calibrated layer RC),4,0.0,0.0,0.0025,0,,14928,,rc_calibration.rst
+r27,0e92ff3,clock tree of r19's scan database before repair (hold breakdown),4,-0.0790,,-0.0620,,,,,hold_buffers.rst
+r28,0e92ff3,clock tree of r19's scan database (control),4,0.0032,0.0,0.0007,,,,,hold_buffers.rst
+r29,0e92ff3,clock tree of r19's scan database with scan restitching,4,0.0062,0.0,0.0012,,,,,hold_buffers.rst
+r30,0e92ff3,clock tree of r19's scan database with leaf repair (stopped in hold repair),4,,,,,,,,clock_tree.rst
