@@ -163,6 +163,31 @@ $(KIT_UPDATE)/layer_rc.csv: $(KIT_UPDATE_INPUTS)
 test-kit-update: $(BUILD)/9_final.odb
 	tests/kit_update/run_test.sh build/kit_update_test
 
+# Write the hand-off views of a build folder's final database into $(BUILD)/views. The target
+# rebuilds nothing, so that BUILD can name any finished build, the kit-update ECO's included.
+.PHONY: views check-views test-check-views
+views:
+	@test -f $(BUILD)/9_final.odb -a -f $(BUILD)/9_final.spef -a -f $(BUILD)/9_final.gds \
+		|| { echo "No final database, SPEF or GDS in $(BUILD)"; exit 1; }
+	@mkdir -p $(BUILD)/views
+	cp $(BUILD)/9_final.gds $(BUILD)/views/$(DESIGN).gds
+	$(call stage,views,$(OPENROAD) flow/views.tcl)
+	$(call stage,views_func_sdc,env VIEW_MODE=func $(OPENROAD) flow/views_sdc.tcl)
+	$(call stage,views_shift_sdc,env VIEW_MODE=shift $(OPENROAD) flow/views_sdc.tcl)
+	$(call stage,views_SS_lib,env VIEW_CORNER=SS $(OPENROAD) flow/views_liberty.tcl)
+	$(call stage,views_TT_lib,env VIEW_CORNER=TT $(OPENROAD) flow/views_liberty.tcl)
+	$(call stage,views_FF_lib,env VIEW_CORNER=FF $(OPENROAD) flow/views_liberty.tcl)
+	python3 -u scripts/check_views.py $(BUILD)/views 2>&1 | tee $(BUILD)/logs/check_views.log
+
+# Hold the views' pins to the RTL top and read each mode's SDC in a fresh timer
+check-views:
+	@mkdir -p $(BUILD)/logs
+	python3 -u scripts/check_views.py $(BUILD)/views 2>&1 | tee $(BUILD)/logs/check_views.log
+
+# Damage copies of the views and see the check fail on each
+test-check-views:
+	tests/views/run_test.sh $(BUILD)/views $(BUILD)/views_test
+
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 

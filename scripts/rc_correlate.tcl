@@ -11,6 +11,10 @@ foreach name {RC_GROUTE_DB RC_SPEF RC_TABLE} {
         error "rc_correlate: $name is not set"
     }
 }
+# The global route's adjustments must be those of the route that was extracted
+if {[info exists ::env(RC_LAYER_ADJUSTMENTS)]} {
+    set layer_adjustments $::env(RC_LAYER_ADJUSTMENTS)
+}
 set endpoint_count 100
 if {[info exists ::env(RC_ENDPOINTS)]} {
     set endpoint_count $::env(RC_ENDPOINTS)
