@@ -27,9 +27,18 @@ set congestion_iterations 5
 # estimates on run r21, which left 3,128 slew misses at the slow corner.
 set slew_margin 15
 set cap_margin 10
+
+# Setup margin (ps) of the repairs at global route. It stands for the estimate's optimism on
+# the worst paths, which read 55 to 113 ps better estimated than extracted on the r20 route
+# with the calibrated layer RC (runs/rc_calibration.rst).
+set setup_margin 50.0
 set repair_tns_percent 100
 set repair_max_passes 100
-set hold_margin 5.0
+
+# Hold margin (ps) at global route. Sign-off's fast-corner hold read up to 14 ps worse than
+# the flow's 5 ps margin gave on the r20 route, and every hold buffer added after routing
+# costs a reroute of its neighbourhood.
+set hold_margin 15.0
 # Setup slack that the first hold repair keeps (ps), for the loss from placement to route
 # parasitics; the l1_req_ready paths lost about 50 ps between the repairs and the second
 # route on run r16
