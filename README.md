@@ -45,7 +45,7 @@ repair's route had not finished.
 | Detailed route | no violation | 0 violations, 0 antenna violations | r20, 28f8723 |
 | SLVT share | at most 28% of cells | 4.22% (`make check-vt`) | r24, 88a0fc0 |
 | No unknown control output after reset (Icarus) | none | none (`make check-reset-x`) | 99aba0c |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | r24, 88a0fc0 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | f02, 0e92ff3 |
 | Coverage | 90% of lines and branches | 100%, nothing uncovered | r24, 88a0fc0 |
 | Replay protocol (Murphi) | no error or deadlock | both models pass, both faulty variants fail | `make model`, df77783 |
 
@@ -57,45 +57,60 @@ database.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
-RTL freeze is declared at commit c67aa01, the last commit that changed rtl/. Its outline,
-which 52% starting utilization gave on the final netlist, is a die of 196.128 µm by
-124.200 µm (core 191.808 µm by 119.880 µm). From here on an RTL change needs a reason from a
-report, a review or a failing test, given in its commit and its run record. No RTL change
-was made on this pass. Its setup misses come from routed wire capacitance that the flow's
-repairs did not see (r21), so the fix starts in the flow; should the wakeup loop still miss
-with a calibrated flow, an RTL change there will carry that report as its reason.
-
 Closed: the specification and interface, the replay-protocol models, the full-size RTL at
 `LANES = 4`, the testbench with its twelve runs, the mutant and coverage checks (coverage in
-CI), the SDC for both modes, scan stitching with its shift simulation, the clock tree stage,
-global and detailed routing without overflow or violations, the GDS, and the function, logic,
-LVS, routing, placement, grid, macro and power checks of the sign-off command.
+CI), the SDC for both modes, scan stitching with its shift simulation, global and detailed
+routing without overflow or violations, the GDS, the hand-off views' scripts, the kit update's
+scripts, and the function, logic, LVS, routing, placement, grid, macro and power checks of the
+sign-off command.
+
+RTL freeze is declared at commit c67aa01. Its outline, which 52% starting utilization gave on
+the final netlist, is a die of 196.128 µm by 124.200 µm (core 191.808 µm by 119.880 µm), and
+the locked limits hold it as a goal on `die_area_um2`. Since the freeze one RTL change was
+made, with its reason in commit 44889d0 and runs/function_checks.rst: the status snapshot no
+longer takes the core reset, which removes the torn snapshot that doc/specification.rst listed
+as a known defect.
+
+## Closure work since the first full pass
+
+The figures in the table above are those of the last full sign-off run, r24, on the first
+full pass. The closure work since then has these results so far, each on a run of its own; no
+sign-off run has judged them yet.
+
+| Class | Change | Result | Run, record |
+|---|---|---|---|
+| Parasitic correlation | flow layer RC fitted to the r20 extraction (`make rc-calibration`) | total signal-net C within 1% of the extraction; worst-100 slack gap from +116 to +67 ps, not the 15 ps aimed at | runs/rc_calibration.rst |
+| Hold buffers | scan chains stitched again by clock leaf after the tree; write clocks lead by 80 ps | 6,355 to 3,026 hold buffers at the clock tree stage (r28 against r29); r26 inserted 1,385 there | r29, runs/hold_buffers.rst |
+| Clock slew | leaf repair in the clock tree stage | worst register clock slew at SS 65.8 to 49.0 ps (placement parasitics); the 75 ps at TT came from one 87 µm leaf | r30, runs/clock_tree.rst |
+| Static IR drop | upper mesh at 5.4 µm (M7, M8) and 10.8 µm (M9), wider macro straps | 0.79% and 0.85% on a copy of r24's routed database with the new grid, against 3.78% and 3.62% | runs/ir_drop.rst |
+| Routing | global-route adjustments 0.50, 0.40 and 0.25 on M2 to M4 | judged on r26 | r26 |
+| Setup at SS | repairs at global route keep 50 ps of margin, slew margin 15% | judged on r26 | r26 |
+| Function | snapshot fix, orphan rules settled in doc/interface.rst, tests for mutants 95 and 109 | mutant run f02: 29 of 30 and 19 of 20; 23 and 107 survive without a test | runs/function_checks.rst |
+| Kit update | `make kit-update` and its check | 168 banned cells; the frozen netlist holds 4,360 banned instances, 4,270 of them OAI22x1 | doc/specification.rst |
+| Hand-off views | `make views` and `make check-views` | LEF, Liberty at SS, TT and FF, SDC per mode, netlist and SPEF written from r20 and held to the RTL ports | doc/integration.rst |
+
+Run r26 rebuilds the whole flow with all of the above. Its figures are in runs/runs.csv as its
+stages finish.
 
 Open:
 
-- Setup at SS misses by 148.6 ps after extraction, against 47.6 ps at global route. The
-  extracted wire capacitance is about 25% above the flow's estimate, so the repairs before
-  routing sized the wakeup loop, the extract network and the age matrix for lighter wires.
-  The next step is to calibrate the flow's layer RC to the extraction rules.
-- The post-route repair (then called the ECO stage, run r23) repaired slew, setup and hold on
-  the routed SPEF, but its route stopped on a pin without access point (DRT-1231) after 54
-  minutes, and its second attempt was stopped unfinished to free the machine. The stage is
-  now `make repair`, which clears the nets of the cells beside every new, resized or moved
-  cell before it routes; it has not yet run.
-- Hold at FF misses by 9.0 ps from `l1_rsp_data[26]` and by 1.8 ps or less on eight
-  internal paths, and 3,128 pins exceed the slew limit at SS.
-- The clock slew at TT is 75.0 ps against 60 ps at five `u_merge.xbar_data` flops, and the
-  port registers of `clk` spread 61.2 ps from the mean arrival, within the sign-off limit
-  but over the 30 ps that the clock tree stage aims at.
-- Static IR drop is 3.78% against 2.5%, worst at merge bank 6's macro. The cause has not been
-  analysed.
-- The clock tree stage (runs/clock_tree.rst, runs/netlist_names.rst) leaves some macro clock
-  pins 10 to 33 ps from their targets and 19 of the 60 clock-gate groups 20 to 33 ps behind
-  the ungated registers' mean (r15), and inserts 7,382 hold buffers, more than the plan's
-  estimate.
-- Two mutants of the first set and three of the second survive (r24); runs/function_checks.rst
-  says why each has no test yet.
-- The size exceeds the plan's 50,000 cells at every lane count (runs/r01_first_synthesis.rst).
+- Setup at SS: r24 missed by 148.6 ps on the wakeup loop, the ready update, the age-matrix
+  select and the extract network. The calibrated flow still estimates the worst paths 55 to
+  113 ps better than the extraction shows, because they run through the dense replay band; the
+  global-route margin stands in for that until the routed result of r26 is read. The capture
+  registers of `l1_req_ready` missed by 80.9 ps after the clock tree stage of r26.
+- The post-route repair (`make repair`) has not run through. On r20 it added 1,081 repair
+  and 3,050 hold buffers, and clearing the nets beside every new or moved cell cleared 50,421
+  nets, most of the design, so the trial was stopped before its route. The hold margin at
+  global route is now 15 ps so that little is left for it to repair.
+- Port registers of `clk` spread 61.2 ps from the mean (r24) against the 45 ps aimed at; the
+  leaf repair brings the late end only to +45 ps at the clock tree stage.
+- Static IR drop on a routed database of the new grid, and the new grid's cost in M7 tracks
+  (26.6% against 6.8%). Sign-off adds the specification's 1.5 mW to each macro's own Liberty
+  power, which makes 72 of the block's 102 mW.
+- Mutants 23 and 107 survive. By reading the RTL neither can reach an output, but no proof was
+  made.
+- The kit-update ECO (`vlu_eco`) is not built yet.
 - The known weaknesses listed in doc/specification.rst.
 
 ## Using the repository
@@ -119,6 +134,7 @@ timing-driven global placement.
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make repair`, `make final`, `make gds` | one flow stage each, with a database in build/vlu/; a stage is redone when the content of its inputs changes |
+| `make rc-calibration` | fits flow/settings/layer_rc.csv to the extraction of a build folder's detailed route |
 | `make repair` | extracts the routed database (8_route.spef), repairs it on that SPEF at SS, TT and FF, and routes the changed nets and their neighbours' nets again (8_repair.odb) |
 | `make final` | the final database, DEF, netlist and SPEF, from the post-route repair; `FINAL_FROM=8_route` takes them from the detailed route as it stands |
 | `make signoff` | rebuilds everything to the GDS, then runs `signoff run signoff/vlu.toml` and the project's own checks below (hours, outside CI) |
@@ -127,6 +143,8 @@ timing-driven global placement.
 | `make check-reset-x` | simulates both resets in four states (Icarus) and fails on any unknown control output |
 | `make check-vt` | holds the SLVT share of a database's cells to 28% (`VT_DB=...`, default the final database) |
 | `make picture` | draws the placed layout (build/vlu/reports/4_place.png) |
+| `make views`, `make check-views` | the hand-off views of a build folder's final database in build/vlu/views, and the check of their pins against the RTL (`make test-check-views` sees it fail on damaged copies) |
+| `make kit-update` | the late kit update (banned cells, layer RC, extraction rules) in build/kit_update, with its check (`make test-kit-update` sees it fail on damaged copies) |
 | `make routed-picture` | draws the final database by unit (build/vlu/reports/9_final.png) |
 | `signoff run signoff/vlu.toml -D build=DIR` | judges the views of another build folder |
 | `make bench` | `signoff run signoff/vlu.toml --only lock,design,bench` |
