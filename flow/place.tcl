@@ -30,6 +30,8 @@ puts "check_setup is clean"
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
+source flow/place_guides.tcl
+
 # Place globally, timing-driven, with the scan flops and clock gates in. Routability-driven
 # placement is left off: at this size it reverts and reinflates for a quarter of an hour
 # without bringing the estimated congestion under 1.37.

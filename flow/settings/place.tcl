@@ -29,3 +29,9 @@ set tie_separation 5.0
 # Setup repair after placement: the worst endpoints first, a fifth of the failing ones in all
 set repair_tns_percent 20
 set repair_max_passes 100
+
+# Placement guides: name, instance pattern and box (um). The probe queue's box lies beside the
+# L1 request pins (l1_req_ready at x 62.6 on the north edge), east of replay bank 0's macros.
+set placement_guides {
+    probe_queue {u_probe.queue_*} {64.0 104.0 80.0 116.0}
+}
