@@ -35,3 +35,7 @@ r27,0e92ff3,clock tree of r19's scan database before repair (hold breakdown),4,-
 r28,0e92ff3,clock tree of r19's scan database (control),4,0.0032,0.0,0.0007,,,,,hold_buffers.rst
 r29,0e92ff3,clock tree of r19's scan database with scan restitching,4,0.0062,0.0,0.0012,,,,,hold_buffers.rst
 r30,0e92ff3,clock tree of r19's scan database with leaf repair (stopped in hold repair),4,,,,,,,,clock_tree.rst
+r26,8a335c5,placement (snapshot fix; new power grid),4,-0.0420,-0.0794,0.0240,,,13376,,closure_pass.rst
+r26,12d251a,clock tree (scan restitching; leaf repair; write clocks at 80 ps),4,-0.0809,-0.9132,-0.0037,,,14263,,closure_pass.rst
+r31,485b3d7,placement of r26's power grid database with the probe queue guide,4,0.0015,0.0,0.0240,,,13656,,closure_pass.rst
+r32,7dc019f,post-route repair trial on r20's route (stopped before its route),4,,,,,,,,closure_pass.rst

@@ -1,0 +1,60 @@
+Closure pass
+============
+
+Run r26 rebuilds the whole flow with the closure changes of this pass: the status snapshot fix
+in the RTL, the calibrated layer RC (runs/rc_calibration.rst), 15% slew and 10% capacitance
+margins in repair_design, the rebuilt power grid (runs/ir_drop.rst), scan chains stitched
+again by clock leaf after the tree (runs/hold_buffers.rst), the leaf repair and port register
+steering of the clock tree stage (runs/clock_tree.rst), write clocks leading by 80 ps,
+global-route adjustments of 0.50, 0.40 and 0.25 on M2 to M4, and a 50 ps setup and 15 ps hold
+margin in the global-route repairs. Its stages ran in a worktree at the commit named for
+each stage in runs/runs.csv, into a build folder of their own.
+
+Placement and clock tree
+------------------------
+
+=======================================  ===============  ===============  ===============
+Figure                                   r19              r25              r26
+=======================================  ===============  ===============  ===============
+Placement setup WNS                      +8.0 ps          +0.8 ps          -42.0 ps
+Clock tree setup WNS after repair        +1.6 ps          +3.4 ps          -80.9 ps
+Hold buffers at the clock tree stage     7,382            3,963            1,385
+Port registers of clk from the mean      -43.8 to +47.4   not read         -18.6 to +34.3
+Cell area after the clock tree           62%              64%              62%
+=======================================  ===============  ===============  ===============
+
+The hold buffers at the clock tree stage fell to 1,385, a fifth of r19's, from the scan
+restitching and the calibrated clock estimates. The port registers of ``clk`` lie within
+-18.6 to +34.3 ps of the mean at this stage, inside the 45 ps aimed at.
+
+Every setup miss of r26 after the clock tree starts at ``l1_req_ready`` and ends at the probe
+queue (``u_probe.queue_record``, 44 endpoints, -80.9 ps). In r26's placement the 213 record
+flops lay anywhere from x 2 to 185 um and y 13 to 120 um, and the worst path ran from the pin
+at (62.6, 123.8) down to (11.0, 78.6), across to (149.3, 4.0) and up to (168.0, 86.4):
+
+.. code-block:: text
+
+   l1_req_ready (in)                        input external delay 810.0
+   wire5025/Y (BUFx16f_ASAP7_75t_SL)     45.4 fF     32.3  1463.8
+   place1007/Y (BUFx24_ASAP7_75t_SL)     20.9 fF    151.6  1615.4
+   u_probe.queue_record[0][48]/D                            1666.0
+   slack (VIOLATED)                                          -80.9
+
+The placer had no reason to keep the queue together, since its records load from the
+dispatch side and drive the L1 request pins. flow/place_guides.tcl now puts the 240
+``u_probe.queue_*`` cells into a 16 by 12 um region beside the pins. The placer keeps other
+cells out of a region, so the box is small. Placed again on r26's power grid database with
+the guide (r31), the design met with +1.5 ps and no failing endpoint, against -42.0 ps.
+
+Post-route repair trial
+-----------------------
+
+Run r32 tried the post-route repair (``make repair``, commit 7dc019f) on r20's route, with 4
+threads. On the extraction at SS, TT and FF it inserted 1,081 buffers in 695 nets for slew
+(74 violations left), repaired 459 setup endpoints and inserted 3,050 hold buffers for a
+12 ps margin. Clearing the wires of every net beside a new, resized or moved cell then cleared
+50,421 of the 77,000 nets, most of the design, so the trial was stopped before its route. A
+post-route repair of this size is a full route again. The global-route repairs now keep a
+15 ps hold margin and a 50 ps setup margin so that little is left for it. The stage still
+clears every neighbour's nets; padding the new cells and clearing only the nets of pins that
+lose their access points (``pin_access`` before the route) is not written yet.
