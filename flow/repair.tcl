@@ -91,7 +91,20 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend locked $inst
     }
 }
+# Pad the new and resized cells by a site on each side, so that they leave the pins of their
+# neighbours an access point (r22 and r23 stopped on DRT-1231 at an untouched flop's pin)
+set padded {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dpl::set_padding_inst $inst $repair_padding $repair_padding
+        lappend padded $inst
+    }
+}
+puts "Cells padded for legalization: [llength $padded]"
 detailed_placement
+foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -114,59 +127,16 @@ dict for {name pins} $after {
 }
 puts "Nets changed by the repair: $changed"
 
-# Clear also the signal nets of every cell beside a new, resized or moved cell, whose pins
-# may have lost their access points. Cells are binned by location to find the neighbours.
-set bin [expr {round($neighbour_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
-set bins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set box [$inst getBBox]
-    dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
-}
-set touched {}
+# Count the cells that the repair added, resized or moved
+set touched 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set place [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {![dict exists $places $name] || [dict get $places $name] ne $place} {
-        dict set touched $name $inst
+        incr touched
     }
 }
-set neighbour_nets {}
-dict for {name inst} $touched {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $bin}]
-    set y0 [expr {[$box yMin] - $bin}]
-    set x1 [expr {[$box xMax] + $bin}]
-    set y1 [expr {[$box yMax] + $bin}]
-    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-            if {![dict exists $bins [list $bx $by]]} {
-                continue
-            }
-            foreach other [dict get $bins [list $bx $by]] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1
-                        || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-                    continue
-                }
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                        dict set neighbour_nets [$net getName] $net
-                    }
-                }
-            }
-        }
-    }
-}
-set cleared 0
-dict for {name net} $neighbour_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-    }
-}
-puts "Cells new, resized or moved: [dict size $touched]; nets of their neighbours cleared: $cleared"
+puts "Cells new, resized or moved: $touched"
 global_route -end_incremental -congestion_report_file $reports/8_repair_congestion.rpt
 report_step "incremental global route"
 
@@ -175,6 +145,13 @@ global_connect
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Keep the repaired database before routing, for a restart of the route alone
 write_db $build_dir/8_repair_placed.odb
+
+# Find any pin left without an access point now, in minutes, rather than late in the
+# route's first iteration
+if {[catch {pin_access} message]} {
+    error "pin access failed before the route: $message"
+}
+report_step "pin access"
 # The router can stop on a pin that has lost its access point beside a new or moved cell
 # (DRT-1231), on a net that the repair did not touch. That net's wires are then cleared too, and
 # the route runs again.

@@ -55,6 +55,8 @@ threads. On the extraction at SS, TT and FF it inserted 1,081 buffers in 695 net
 12 ps margin. Clearing the wires of every net beside a new, resized or moved cell then cleared
 50,421 of the 77,000 nets, most of the design, so the trial was stopped before its route. A
 post-route repair of this size is a full route again. The global-route repairs now keep a
-15 ps hold margin and a 50 ps setup margin so that little is left for it. The stage still
-clears every neighbour's nets; padding the new cells and clearing only the nets of pins that
-lose their access points (``pin_access`` before the route) is not written yet.
+15 ps hold margin and a 50 ps setup margin so that little is left for it. The stage no
+longer clears the neighbours' nets. It pads every new and resized cell by one site on each
+side while it legalizes them, so that the pins beside them keep an access point, and runs
+``pin_access`` before the route, which names a pin without access in minutes rather than late
+in the route's first iteration. This version of the stage has not run yet.

@@ -68,6 +68,5 @@ set routed_setup_margin 20.0
 # Hold margin (ps) on routed parasitics, over the 9 ps by which sign-off's fast-corner hold
 # read worse than the flow's on run r24
 set routed_hold_margin 12.0
-# Reach (um) around a new, resized or moved cell within which the neighbours' nets are
-# cleared before the route, since their pins can lose access points (DRT-1231)
-set neighbour_reach 1.0
+# Sites of padding on each side of a new or resized cell while it is legalized
+set repair_padding 1

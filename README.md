@@ -101,8 +101,9 @@ Open:
   registers of `l1_req_ready` missed by 80.9 ps after the clock tree stage of r26.
 - The post-route repair (`make repair`) has not run through. On r20 it added 1,081 repair
   and 3,050 hold buffers, and clearing the nets beside every new or moved cell cleared 50,421
-  nets, most of the design, so the trial was stopped before its route. The hold margin at
-  global route is now 15 ps so that little is left for it to repair.
+  nets, most of the design, so the trial (r32) was stopped before its route. The stage now pads
+  the new cells instead and checks pin access before the route; that version has not run. The
+  hold margin at global route is now 15 ps so that little is left for it to repair.
 - Port registers of `clk` spread 61.2 ps from the mean (r24) against the 45 ps aimed at; the
   leaf repair brings the late end only to +45 ps at the clock tree stage.
 - Static IR drop on a routed database of the new grid, and the new grid's cost in M7 tracks
