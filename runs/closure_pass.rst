@@ -46,6 +46,32 @@ dispatch side and drive the L1 request pins. flow/place_guides.tcl now puts the 
 cells out of a region, so the box is small. Placed again on r26's power grid database with
 the guide (r31), the design met with +1.5 ps and no failing endpoint, against -42.0 ps.
 
+Global route
+------------
+
+r26's global-route stage (commit 81c71a3) ran its first repairs with the 50 ps setup margin
+and inserted 1,274 hold buffers for the 15 ps hold margin, but its last repair_design stopped
+on ``[ERROR GRT-0232] Routing congestion too high`` during the incremental route, after 73
+minutes. Its adjustments of 0.50, 0.40 and 0.25 on M2 to M4 had taken too much of the lower
+layers. Run r34 routed r31's clock tree database globally three times, with nothing else
+changed, to judge the adjustments by the first route's overflow:
+
+==========================================  ==========  ======  ======  ======  ======  =====
+Adjustments M2, M3, M4, M5, M6, M7          Overflow    M2      M4      M6      M7 use  Time
+==========================================  ==========  ======  ======  ======  ======  =====
+0.25, 0.25, 0.10, 0.10, 0.05, 0.05 (r19)    32          2       5       23      5.3%    428 s
+0.35, 0.30, 0.15, 0.10, 0.05, 0.05          57          2       9       42      7.1%    664 s
+0.50, 0.40, 0.25, 0.15, 0.10, 0.05 (r26)    376         18      53      296     9.9%    1,091 s
+==========================================  ==========  ======  ======  ======  ======  =====
+
+The wires that leave M2 to M4 go to M6, not M7, and overflow there. The flow is back at r19's
+adjustments. Moving wires up needs room on M6 first, which the grid's M6 straps (16% of its
+tracks) and the replay band's density take.
+
+With the probe queue guide, r31's global-route stage met the 50 ps setup margin in its first
+setup repair at all but 2 endpoints (from -221.5 ps against the margin, that is -171.5 ps of
+slack, at the start), then inserted 1,062 hold buffers. It still used the adjustments of r26.
+
 Post-route repair trial
 -----------------------
 

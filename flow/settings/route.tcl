@@ -11,11 +11,12 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set clock_wire_layer M5
 
-# Global routing capacity adjustments by layer. On run r20 the detailed router's first
-# iteration left 46,966 violations, nearly all on M2 to M4 (12,057 end-of-line keep-outs on
-# M2 alone), while M7 carried 11,000 um of 842,000. The lower layers keep half their tracks
-# or more for pin access, which moves the long wires up.
-set layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.10 M7 0.05}
+# Global routing capacity adjustments by layer. M2 and M3 keep the platform's 0.25 for pin
+# access; the upper layers carry long wires and the macros' detours, so they keep more of
+# their tracks. Adjustments of 0.50, 0.40 and 0.25 on M2 to M4, meant to move long wires off
+# them, stopped run r26 with GRT-0232 at its incremental route and raised the first route's
+# overflow from 32 to over 57 on the same database (r34, runs/closure_pass.rst).
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.10 M6 0.05 M7 0.05}
 
 # Rip-up rounds against overflow. Each round takes about a minute at this size and the
 # overflow of the clock tree database does not clear in 15, so the stage stops early and
