@@ -68,9 +68,9 @@ The wires that leave M2 to M4 go to M6, not M7, and overflow there. The flow is 
 adjustments. Moving wires up needs room on M6 first, which the grid's M6 straps (16% of its
 tracks) and the replay band's density take.
 
-With the probe queue guide, r31's global-route stage met the 50 ps setup margin in its first
-setup repair at all but 2 endpoints (from -221.5 ps against the margin, that is -171.5 ps of
-slack, at the start), then inserted 1,062 hold buffers. It still used the adjustments of r26.
+With the probe queue guide, r31's global-route stage took the worst setup slack from
+-221.5 ps to +48.6 ps in its first setup repair, with 2 endpoints left below the 50 ps
+margin, then inserted 1,062 hold buffers. It still used the adjustments of r26.
 
 Post-route repair trial
 -----------------------
