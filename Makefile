@@ -188,6 +188,45 @@ check-views:
 test-check-views:
 	tests/views/run_test.sh $(BUILD)/views $(BUILD)/views_test
 
+# Kit-update ECO on the frozen design's final database, in its own build folder
+ECO_BUILD := build/vlu_eco
+ECO_ENV := BUILD_DIR=$(ECO_BUILD) FROZEN_DIR=$(BUILD) KIT_UPDATE_DIR=$(KIT_UPDATE)
+ECO_INPUTS := $(KIT_UPDATE)/layer_rc.csv eco/settings.tcl $(PLATFORM) $(SDC) flow/settings/route.tcl flow/reports.tcl
+define eco_stage
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "Running ECO $(1)"
+	@/usr/bin/time -f "$(1) %e s, %M kB" -o $(ECO_BUILD)/logs/$(1).time env $(ECO_ENV) $(2) > $(ECO_BUILD)/logs/$(1).log 2>&1 \
+		|| { tail -n 30 $(ECO_BUILD)/logs/$(1).log; echo "$(1) failed, see $(ECO_BUILD)/logs/$(1).log"; exit 1; }
+endef
+.PHONY: eco check-banned check-macros test-check-banned test-check-macros
+eco: $(ECO_BUILD)/9_final.gds $(ECO_BUILD)/9_final.spef
+$(ECO_BUILD)/0_frozen.spef: $(BUILD)/9_final.odb eco/extract.tcl $(ECO_INPUTS)
+	$(call eco_stage,0_frozen_rc,env EXTRACT_STAGE=0_frozen EXTRACT_FROM=$(BUILD)/9_final.odb $(OPENROAD) eco/extract.tcl)
+$(ECO_BUILD)/1_swap.odb: $(BUILD)/9_final.odb eco/swap.tcl $(ECO_INPUTS)
+	$(call eco_stage,1_swap,$(OPENROAD) eco/swap.tcl)
+$(ECO_BUILD)/1_swap.spef: $(ECO_BUILD)/0_frozen.spef $(ECO_BUILD)/1_swap.odb eco/carry_spef.py
+	python3 eco/carry_spef.py $< $(ECO_BUILD)/1_swap_outputs.txt $@
+$(ECO_BUILD)/2_repair.odb: $(ECO_BUILD)/1_swap.odb $(ECO_BUILD)/1_swap.spef eco/repair.tcl $(ECO_INPUTS)
+	$(call eco_stage,2_repair,env REPAIR_LOG=$(ECO_BUILD)/logs/2_repair.log $(OPENROAD) eco/repair.tcl)
+$(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/2_repair.odb flow/final.tcl $(ECO_INPUTS)
+	$(call eco_stage,9_final,env FINAL_FROM=2_repair $(OPENROAD) flow/final.tcl)
+$(ECO_BUILD)/9_final.spef: $(ECO_BUILD)/9_final.odb eco/extract.tcl $(ECO_INPUTS)
+	$(call eco_stage,9_final_rc,env EXTRACT_STAGE=9_final $(OPENROAD) eco/extract.tcl)
+$(ECO_BUILD)/9_final.gds: $(ECO_BUILD)/9_final.odb
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(ECO_BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO_BUILD)
+	$(call eco_stage,9_gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_BUILD)/9_final.def \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py)
+check-banned: $(ECO_BUILD)/9_final.odb
+	python3 -u scripts/check_banned.py $(ECO_BUILD)/9_final.v --banned $(KIT_UPDATE)/banned_cells.txt
+check-macros: $(ECO_BUILD)/9_final.odb
+	FROZEN_DB=$(BUILD)/9_final.odb ECO_DB=$(ECO_BUILD)/9_final.odb $(OPENROAD) -threads 1 scripts/check_macros.tcl
+test-check-banned: $(KIT_UPDATE)/layer_rc.csv
+	KIT_UPDATE_DIR=$(KIT_UPDATE) tests/check_banned/run_test.sh build/check_banned_test
+test-check-macros: $(BUILD)/9_final.odb
+	tests/check_macros/run_test.sh $(BUILD)/9_final.odb build/check_macros_test
+
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
@@ -226,11 +265,15 @@ routed-picture:
 .PHONY: signoff
 signoff: $(BUILD)/9_final.gds $(BUILD)/9_final.spef $(BUILD)/4_place.odb
 	@status=0; \
-	signoff run signoff/vlu.toml -j 4 || status=1; \
+	signoff run signoff/vlu.toml -j 4 --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	scripts/scan_shift_sim $(BUILD)/9_final.odb 2>&1 | tee $(BUILD)/logs/check_scan_final.log || status=1; \
 	$(MAKE) check-reset-x || status=1; \
 	$(MAKE) check-vt VT_DB=$(BUILD)/9_final.odb || status=1; \
+	$(MAKE) kit-update eco || status=1; \
+	signoff run signoff/vlu_eco.toml -j 4 --record || status=1; \
+	$(MAKE) check-banned check-macros || status=1; \
+	$(MAKE) check-vt VT_DB=$(ECO_BUILD)/9_final.odb || status=1; \
 	exit $$status
 
 # Everything that CI runs: the function checks beside the flow through placement

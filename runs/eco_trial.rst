@@ -1,0 +1,189 @@
+Kit-update ECO trial
+====================
+
+The kit-update ECO swaps every banned cell of the frozen design's final database for allowed
+cells of the same function, extracts the design with the updated rules, repairs it at SS, TT
+and FF, and routes only the changed nets. This record tries the swap and the repair on the
+final database of run r20 (build/vlu/9_final.odb, the detailed route before its post-route
+repair) to learn their cost before the stages run under make. The trials are runs r35 and r36,
+both on four threads beside other runs of the main design. Neither ran a detailed route.
+
+The updated kit was made by ``scripts/kit_update.py`` into a scratch folder, not into
+build/kit_update, and ``scripts/check_kit_update.py`` passed on it (168 cells banned, signal
+wire factor 1.072485, clock wire factor 1.088234, 26 s).
+
+Stages
+------
+
+``eco/extract.tcl`` extracts the frozen database with the updated rules (``0_frozen.spef``).
+``eco/swap.tcl`` reads the frozen database, finds each banned cell's replacement from the
+Liberty functions and writes ``1_swap.odb``. ``eco/carry_spef.py`` moves the driver pin of
+each inverted output in the frozen SPEF to its new inverter (``1_swap.spef``), so that the
+repair times every unchanged net on its extracted wires. ``eco/repair.tcl`` repairs, legalizes
+the new and resized cells with all others locked, clears the wires of the changed nets, routes
+them globally and, under make, routes them in detail (``2_repair.odb``). The final views come
+from ``flow/final.tcl`` and a second run of ``eco/extract.tcl``.
+
+Swap
+----
+
+The frozen database holds the 4,360 banned instances that the specification lists. Every
+replacement was found by truth table over all input orders, and every one keeps the pin names:
+
+.. code-block:: text
+
+   Banned OAI22x1_ASAP7_75t_L            4270 instances
+   Banned OAI22x1_ASAP7_75t_SL              4 instances
+   Banned AOI22x1_ASAP7_75t_L              24 instances
+   Banned AOI211x1_ASAP7_75t_L             58 instances
+   Banned AOI221x1_ASAP7_75t_L              4 instances
+   Replace OAI22x1_ASAP7_75t_L by OA22x2_ASAP7_75t_L and INVx1_ASAP7_75t_L, pins A1 A1 A2 A2 B1 B1 B2 B2
+   Replace OAI22x1_ASAP7_75t_SL by OA22x2_ASAP7_75t_SL and INVx1_ASAP7_75t_SL, pins A1 A1 A2 A2 B1 B1 B2 B2
+   Replace AOI22x1_ASAP7_75t_L by AO22x1_ASAP7_75t_L and INVx1_ASAP7_75t_L, pins A1 A1 A2 A2 B1 B1 B2 B2
+   Replace AOI211x1_ASAP7_75t_L by AO211x2_ASAP7_75t_L and INVx1_ASAP7_75t_L, pins A1 A1 A2 A2 B B C C
+   Replace AOI221x1_ASAP7_75t_L by AO221x1_ASAP7_75t_L and INVx1_ASAP7_75t_L, pins A1 A1 A2 A2 B1 B1 B2 B2 C C
+
+The 4,360 swapped cells keep their names and 4,360 inverters are added beside them. Legalizing
+the 8,720 cells with the other 72,015 locked moved them 2.3 um at most (489.5 um in all), and
+the swap cleared the wires of 11,066 nets. The stage takes 19 to 27 s and 0.85 GB.
+
+Repair
+------
+
+Run r35 repaired once on the carried SPEF:
+
+.. code-block:: text
+
+   Timing before: 712 setup and 38 hold endpoints, 4155 slew and 0 capacitance violations
+   [INFO RSZ-0038] Inserted 1099 buffers in 719 nets.
+   [INFO RSZ-0051] Resized 222 instances: 80 up, 0 up match, 0 down, 142 VT
+   [INFO RSZ-0049] Cloned 5 instances.
+   [INFO RSZ-0046] Found 2953 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3128 hold buffers.
+   Timing after: 0 setup and 0 hold endpoints, 108 slew and 0 capacitance violations
+   Repair cells: 4232 added, 0 removed, 268 resized, 0 moved
+   Nets changed by the repair: 8606
+   Cells touched: 8720 by the swap, 13212 in all
+   Routed nets of cells within 1.0 um of a touched cell: 48174
+   Nets to route again: 23340
+
+Hold is repaired to a 12 ps margin, which 2,953 endpoints missed although only 38 missed
+zero, so most of the 3,128 buffers pay for the margin. With the hold buffers banned, they
+are BUF cells. Legalization moved the 4,500 new and resized cells 11.8 um at most.
+
+A fresh session on r35's result, with the same SPEF, read the age matrix at -1.1 ps where the
+repair had reported a worst setup slack of 7.6 ps. The repair stage therefore reads the SPEF
+again after its first round and repairs once more. Run r36 repeated r35 with that second round:
+
+.. code-block:: text
+
+   Timing first: 39 setup and 0 hold endpoints, 240 slew and 0 capacitance violations
+   [INFO RSZ-0051] Resized 97 instances: 16 up, 0 up match, 0 down, 81 VT
+   [INFO RSZ-0049] Cloned 5 instances.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   Timing after: 0 setup and 0 hold endpoints, 236 slew and 0 capacitance violations
+   Repair cells: 4240 added, 0 removed, 345 resized, 0 moved
+   Nets changed by the repair: 8753
+   Cells touched: 8720 by the swap, 13297 in all
+
+Read again, r35's result missed setup by 28.1 ps at 39 endpoints, on paths that the repair's
+own figures showed passing: ``read_select`` into ``a1_offset`` (-28.1 ps),
+``fill_copy_valid`` into the replay ``raddr_in`` (-17.7 ps), ``replay_occupancy`` into
+``older_than`` (-17.5 ps) and ``l1_req_ready`` into the probe queue (-14.2 ps). The second
+round repaired them by resizing. Where the re-read SPEF names a pin that a new buffer has
+taken off its net (STA-1651, over 1,000 warnings), the old wire stays on the driver's side,
+which is likely pessimistic. The 236 slew violations that remain are on that view too, where
+r35 reported 108.
+Run r36 then stopped on a setting that the post-route repair's settings no longer define
+(``neighbour_reach``), before its global route. The ECO now has its own setting for it.
+
+Against the frozen database, r35 added 8,592 cells (4,360 inverters and 4,232 repair cells),
+removed none, changed the cell of 4,628 (4,360 swaps and 268 resizes) and moved no other cell.
+It would route 23,340 of the 83,463 signal nets again (28%).
+
+Incremental global route
+------------------------
+
+In r35 the 4,360 nets that the swap made between each replacement and its inverter had no
+global route after ``global_route -end_incremental``, because the router, started in a later
+session, had never seen them. Made anew inside the incremental session (r35 did this in a
+second session of 26 s), every one of the 23,340 nets got a route, and no other net lacked
+one. The router reported no overflow and wrote no congestion report. The repair stage now
+connects the pins of every net without wires again inside the incremental session, makes the
+nets without a global route anew, and stops when a net to route has no global route. Making
+all 25,638 such nets of a test copy anew instead kept the router busy for over 6 minutes
+before the copy was stopped.
+
+The post-route repair of run r23 also cleared the nets of every cell within 1 um of a new,
+resized or moved cell, against pins that lose their access points (DRT-1231). Here that would
+add 48,174 nets, so that about 86% of the design would be routed again. The ECO clears only the
+changed nets (``eco_clear_neighbours`` is 0) and relies on the route's own DRT-1231 handling,
+which clears the nets that the router names and starts it again.
+
+Timing by path class
+--------------------
+
+Worst setup slack at SS in ps, with the count of failing endpoints, from
+``eco/path_classes.tcl`` in a fresh session for each column. The repaired columns time the
+new nets without wires and are estimates.
+
+=============================================  ===========  ===========  ===========  ============
+Class (start to end)                           Frozen, r20  Frozen, new  Swapped      Repaired, r35
+=============================================  ===========  ===========  ===========  ============
+``fill_copy_mshr`` to replay ``raddr_in``      -140.4 (24)  -183.4 (24)  -175.8 (24)  5.8 (0)
+``fill_copy_mshr`` to ``replay_entry``         -148.6 (6)   -177.9 (6)   -170.2 (6)   1.9 (0)
+``fill_mshr`` to ``ready``                     -113.8 (75)  -154.8 (97)  -138.7 (86)  31.9 (0)
+``fill_mshr`` to ``in_flight``                 -108.1 (80)  -144.8 (97)  -134.8 (86)  24.7 (0)
+``ready`` to ``older_than`` (age matrix)       -85.2 (211)  -117.7 (350) -117.7 (350) -1.1 (3)
+``read_pointer`` to ``ext_lane_data``          -115.8 (46)  -151.5 (77)  -151.5 (77)  4.3 (0)
+Every endpoint                                 -148.6 (464) -183.4 (750) -175.8 (712) -28.1 (39)
+=============================================  ===========  ===========  ===========  ============
+
+The last row is the whole design's worst slack and failing endpoints, from each stage's own
+report at its corners. The repaired figure is r36's reading of the SPEF after its first round,
+which repeats r35. The first column is the frozen database
+with its own extraction (the r21 SPEF), the second
+the same database extracted with the updated rules. At the new capacitance the design misses
+setup by 183.4 ps (750 endpoints, TNS -35.3 ns against -16.6 ns), hold by 14.1 ps and the slew
+limit at 4,849 pins. The swap makes the wakeup loop 7.6 ps faster, because an INVx1 drives
+each long output net in place of the weaker OAI22x1, and leaves the age matrix and the
+extract network as they were. The nets between a replacement and its inverter have no
+parasitics in the swapped and repaired columns, and they are short, since the two cells abut.
+No register named ``first`` exists in the netlist, so that class was not timed.
+
+Threshold flavours and macros
+-----------------------------
+
+``scripts/check_vt`` gives 4.22% SLVT for the frozen database, 4.00% after the swap and 4.73%
+after r35's repair. ``scripts/check_macros.tcl`` finds the 12 macros in the same places and
+orientations after the swap and after r35. ``scripts/check_banned.py`` finds the 4,360 banned
+instances in the frozen netlist and none in a netlist written from r35's repaired database.
+
+Run times
+---------
+
+==============================================  ========  =======
+Stage (four threads)                            Time (s)  Memory
+==============================================  ========  =======
+Extraction of the frozen database, with reports  454       3.8 GB
+Swap                                             19 to 27  0.85 GB
+SPEF carried to the swap                         14
+Repair r35, to the placed database                1,863     5.7 GB
+Repair r36, to its second round                   2,133
+==============================================  ========  =======
+
+In r35 the timing before the repair took 438 s (three SPEF reads and the reports),
+``repair_design`` 78 s, the setup repair 533 s, the hold repair 507 s, and legalization with
+the net bookkeeping and the incremental global route 300 s. The second round of r36 took
+681 s, most of it in reading the SPEF again at three corners.
+
+Not run
+-------
+
+No detailed route, extraction of a routed ECO, final views, GDS or sign-off run was made, so
+none of the repaired figures is extracted. The stages did not run under make. The first
+attempt at r35 stopped with a Tcl error after legalization, in net bookkeeping that was then
+rewritten, and is not counted. Run r36 did not reach its global route, so the repair stage with
+its second round, its marking of the nets for the incremental route and its check of the
+global route has not run in one session. Its pieces ran separately: the reconnection in r35, and
+the nets made anew in r35's second session. The cost of the DRT-1231 restarts is unknown.
