@@ -83,14 +83,18 @@ sign-off run has judged them yet.
 | Hold buffers | scan chains stitched again by clock leaf after the tree; write clocks lead by 80 ps | 6,355 to 3,026 hold buffers at the clock tree stage (r28 against r29); r26 inserted 1,385 there | r29, runs/hold_buffers.rst |
 | Clock slew | leaf repair in the clock tree stage | worst register clock slew at SS 65.8 to 49.0 ps (placement parasitics); the 75 ps at TT came from one 87 µm leaf | r30, runs/clock_tree.rst |
 | Static IR drop | upper mesh at 5.4 µm (M7, M8) and 10.8 µm (M9), wider macro straps | 0.79% and 0.85% on a copy of r24's routed database with the new grid, against 3.78% and 3.62% | runs/ir_drop.rst |
-| Routing | global-route adjustments 0.50, 0.40 and 0.25 on M2 to M4 | judged on r26 | r26 |
-| Setup at SS | repairs at global route keep 50 ps of margin, slew margin 15% | judged on r26 | r26 |
+| Routing | global-route adjustments 0.50, 0.40 and 0.25 on M2 to M4 | r26's global-route stage stopped on GRT-0232; the first route's overflow rose from 32 to 376, nearly all on M6 (r34), so the flow is back at r19's adjustments | r26, r34, runs/closure_pass.rst |
+| Setup at SS | repairs at global route keep 50 ps of margin, slew margin 15% | r31's first global-route repair took the worst slack from -221.5 to +48.6 ps, 2 endpoints short of the margin | r31, runs/closure_pass.rst |
+| Probe queue | a 16 by 12 µm placement region beside the L1 request pins for `u_probe.queue_*` | placement met at +1.5 ps (r31) against -42.0 ps without it (r26), and the clock tree stage at -3.1 ps against -80.9 ps | r31, runs/closure_pass.rst |
+| Post-route repair | new cells padded by a site, `pin_access` before the route, neighbours' nets no longer cleared | on r20's route, pin access passed with no DRT-1231 after 4,348 new, resized or moved cells (r33) | r33, runs/closure_pass.rst |
 | Function | snapshot fix, orphan rules settled in doc/interface.rst, tests for mutants 95 and 109 | mutant run f02: 29 of 30 and 19 of 20; 23 and 107 survive without a test | runs/function_checks.rst |
 | Kit update | `make kit-update` and its check | 168 banned cells; the frozen netlist holds 4,360 banned instances, 4,270 of them OAI22x1 | doc/specification.rst |
+| Kit-update ECO | `make eco` (swap, extract with the updated rules, repair, route), signoff/vlu_eco.toml, `make check-banned` and `make check-macros` | trial on r20: -183.4 ps at the new capacitance before the ECO, 4,360 cells swapped, -28.1 ps after the first repair round; no detailed route yet | r35, r36, runs/eco_trial.rst |
 | Hand-off views | `make views` and `make check-views` | LEF, Liberty at SS, TT and FF, SDC per mode, netlist and SPEF written from r20 and held to the RTL ports | doc/integration.rst |
 
-Run r26 rebuilds the whole flow with all of the above. Its figures are in runs/runs.csv as its
-stages finish.
+Runs r26 and r31 rebuilt the flow with the changes above; neither reached a detailed route
+in this pass (runs/closure_pass.rst), so no routed or signed-off figure of the closure changes
+exists yet.
 
 Open:
 
@@ -100,10 +104,13 @@ Open:
   global-route margin stands in for that until the routed result of r26 is read. The capture
   registers of `l1_req_ready` missed by 80.9 ps after the clock tree stage of r26.
 - The post-route repair (`make repair`) has not run through. On r20 it added 1,081 repair
-  and 3,050 hold buffers, and clearing the nets beside every new or moved cell cleared 50,421
-  nets, most of the design, so the trial (r32) was stopped before its route. The stage now pads
-  the new cells instead and checks pin access before the route; that version has not run. The
-  hold margin at global route is now 15 ps so that little is left for it to repair.
+  and 3,050 hold buffers; clearing the nets beside every new or moved cell cleared 50,421
+  nets (r32). The stage now pads the new cells instead, and its pin-access check passed (r33),
+  but its route had not finished when this README was written. The hold margin at global
+  route is now 15 ps so that little is left for it to repair.
+- No detailed route of the closure changes: the routing time against the 75 minutes aimed
+  at, the routed setup of the wakeup loop and the select, hold, slew and clock slew are all
+  unmeasured. Moving long wires off M2 to M4 overflowed M6 (r34).
 - Port registers of `clk` spread 61.2 ps from the mean (r24) against the 45 ps aimed at; the
   leaf repair brings the late end only to +45 ps at the clock tree stage.
 - Static IR drop on a routed database of the new grid, and the new grid's cost in M7 tracks
@@ -111,7 +118,8 @@ Open:
   power, which makes 72 of the block's 102 mW.
 - Mutants 23 and 107 survive. By reading the RTL neither can reach an output, but no proof was
   made.
-- The kit-update ECO (`vlu_eco`) is not built yet.
+- The kit-update ECO (`vlu_eco`) has not run under make or been routed, and release 1.0 is not
+  made.
 - The known weaknesses listed in doc/specification.rst.
 
 ## Using the repository
@@ -138,13 +146,15 @@ timing-driven global placement.
 | `make rc-calibration` | fits flow/settings/layer_rc.csv to the extraction of a build folder's detailed route |
 | `make repair` | extracts the routed database (8_route.spef), repairs it on that SPEF at SS, TT and FF, and routes the changed nets and their neighbours' nets again (8_repair.odb) |
 | `make final` | the final database, DEF, netlist and SPEF, from the post-route repair; `FINAL_FROM=8_route` takes them from the detailed route as it stands |
-| `make signoff` | rebuilds everything to the GDS, then runs `signoff run signoff/vlu.toml` and the project's own checks below (hours, outside CI) |
+| `make signoff` | rebuilds everything to the GDS, runs `signoff run signoff/vlu.toml --record` and the project's own checks, then builds the kit-update ECO and runs `signoff run signoff/vlu_eco.toml --record` and the ECO's checks (hours, outside CI) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-scan` | shifts a pattern through every chain of the stitched netlist |
 | `make check-reset-x` | simulates both resets in four states (Icarus) and fails on any unknown control output |
 | `make check-vt` | holds the SLVT share of a database's cells to 28% (`VT_DB=...`, default the final database) |
 | `make picture` | draws the placed layout (build/vlu/reports/4_place.png) |
 | `make views`, `make check-views` | the hand-off views of a build folder's final database in build/vlu/views, and the check of their pins against the RTL (`make test-check-views` sees it fail on damaged copies) |
+| `make eco` | the kit-update ECO of the frozen final database in build/vlu_eco (swap, extraction with the updated rules, repair, route, final views and GDS) |
+| `make check-banned`, `make check-macros` | the ECO's own checks: no banned instance in its netlist, every macro in the frozen place and orientation (`make test-check-banned` and `make test-check-macros` see them fail) |
 | `make kit-update` | the late kit update (banned cells, layer RC, extraction rules) in build/kit_update, with its check (`make test-kit-update` sees it fail on damaged copies) |
 | `make routed-picture` | draws the final database by unit (build/vlu/reports/9_final.png) |
 | `signoff run signoff/vlu.toml -D build=DIR` | judges the views of another build folder |
