@@ -44,7 +44,12 @@ The placer had no reason to keep the queue together, since its records load from
 dispatch side and drive the L1 request pins. flow/place_guides.tcl now puts the 240
 ``u_probe.queue_*`` cells into a 16 by 12 um region beside the pins. The placer keeps other
 cells out of a region, so the box is small. Placed again on r26's power grid database with
-the guide (r31), the design met with +1.5 ps and no failing endpoint, against -42.0 ps.
+the guide (r31), the design met with +1.5 ps and no failing endpoint, against -42.0 ps. After
+r31's clock tree stage the only setup miss left was -3.1 ps from ``u_probe.read_pointer`` to
+``ext_lane_data``, with 1,840 hold buffers and the port registers of ``clk`` from -21.5 to
++32.1 ps about the mean. r31's placement came from the same commands as commit 485b3d7 in a
+scratch session, before the guide's comments were written, and the build folder took it
+as its placement stage.
 
 Global route
 ------------
@@ -85,4 +90,6 @@ post-route repair of this size is a full route again. The global-route repairs n
 longer clears the neighbours' nets. It pads every new and resized cell by one site on each
 side while it legalizes them, so that the pins beside them keep an access point, and runs
 ``pin_access`` before the route, which names a pin without access in minutes rather than late
-in the route's first iteration. This version of the stage has not run yet.
+in the route's first iteration. Run r33 tried this version on r20's route: the repair again
+changed 4,348 cells and 8,311 nets, and ``pin_access`` then passed with no DRT-1231, after
+about 15 minutes. Its detailed route had not finished when this record was written.

@@ -43,3 +43,4 @@ r33,c63f593,post-route repair on r20's route with padded new cells and a pin-acc
 r34,f8bf2d9,three global routes of r31's clock tree database with different layer adjustments,4,,,,,,,,closure_pass.rst
 r35,c63f593,kit-update ECO trial on r20: swap and first repair round (no detailed route),4,-0.0281,,,,,,,eco_trial.rst
 r36,c63f593,kit-update ECO trial on r20: second repair round (stopped before its global route),4,,,,,,,,eco_trial.rst
+r31,485b3d7,clock tree (probe queue guide),4,-0.0031,-0.0044,0.0006,,,14638,,closure_pass.rst
