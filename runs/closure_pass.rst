@@ -92,4 +92,18 @@ side while it legalizes them, so that the pins beside them keep an access point,
 ``pin_access`` before the route, which names a pin without access in minutes rather than late
 in the route's first iteration. Run r33 tried this version on r20's route: the repair again
 changed 4,348 cells and 8,311 nets, and ``pin_access`` then passed with no DRT-1231, after
-about 15 minutes. Its detailed route had not finished when this record was written.
+about 15 minutes. The detailed route nevertheless stopped 45 minutes into its first
+iteration, at 80% with 42,190 violations, on the same pin as r22 and r23:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_replay.g_bank\[0\].g_select\[32\].older_than\[29\]$_SDFF_PN0_/SE does not have access point
+
+That flop sits at (71.604, 69.930) among abutting cells and decaps. Its SE pin is on
+``scan_en_bin_233``, a 43-pin net of the scan enable tree, which the repair's
+``repair_design`` is likely to have buffered, so the net was cleared and had to reach the pin
+again between the kept wires of its neighbours. A standalone ``pin_access`` looks at cells,
+not at wires, so it cannot see this. Two fixes are open: keep the post-route repair off the
+scan enable tree (its nets carry a constant in both sign-off modes, but they are still held
+to the slew limit), or, on DRT-1231, clear the wires of every net that crosses the named
+pin's cell before the next attempt. Each attempt costs about 45 minutes at 8 threads.

@@ -39,7 +39,7 @@ r26,8a335c5,placement (snapshot fix; new power grid),4,-0.0420,-0.0794,0.0240,,,
 r26,12d251a,clock tree (scan restitching; leaf repair; write clocks at 80 ps),4,-0.0809,-0.9132,-0.0037,,,14263,,closure_pass.rst
 r31,485b3d7,placement of r26's power grid database with the probe queue guide,4,0.0015,0.0,0.0240,,,13656,,closure_pass.rst
 r32,7dc019f,post-route repair trial on r20's route (stopped before its route),4,,,,,,,,closure_pass.rst
-r33,c63f593,post-route repair on r20's route with padded new cells and a pin-access check,4,,,,,,,,closure_pass.rst
+r33,c63f593,post-route repair on r20's route with padded new cells and a pin-access check (route stopped on DRT-1231),4,,,,,,,,closure_pass.rst
 r34,f8bf2d9,three global routes of r31's clock tree database with different layer adjustments,4,,,,,,,,closure_pass.rst
 r35,c63f593,kit-update ECO trial on r20: swap and first repair round (no detailed route),4,-0.0281,,,,,,,eco_trial.rst
 r36,c63f593,kit-update ECO trial on r20: second repair round (stopped before its global route),4,,,,,,,,eco_trial.rst

@@ -86,7 +86,7 @@ sign-off run has judged them yet.
 | Routing | global-route adjustments 0.50, 0.40 and 0.25 on M2 to M4 | r26's global-route stage stopped on GRT-0232; the first route's overflow rose from 32 to 376, nearly all on M6 (r34), so the flow is back at r19's adjustments | r26, r34, runs/closure_pass.rst |
 | Setup at SS | repairs at global route keep 50 ps of margin, slew margin 15% | r31's first global-route repair took the worst slack from -221.5 to +48.6 ps, 2 endpoints short of the margin | r31, runs/closure_pass.rst |
 | Probe queue | a 16 by 12 µm placement region beside the L1 request pins for `u_probe.queue_*` | placement met at +1.5 ps (r31) against -42.0 ps without it (r26), and the clock tree stage at -3.1 ps against -80.9 ps | r31, runs/closure_pass.rst |
-| Post-route repair | new cells padded by a site, `pin_access` before the route, neighbours' nets no longer cleared | on r20's route, pin access passed with no DRT-1231 after 4,348 new, resized or moved cells (r33) | r33, runs/closure_pass.rst |
+| Post-route repair | new cells padded by a site, `pin_access` before the route, neighbours' nets no longer cleared | on r20's route, pin access passed after 4,348 new, resized or moved cells, but the route stopped on DRT-1231 at the same SE pin as before (r33) | r33, runs/closure_pass.rst |
 | Function | snapshot fix, orphan rules settled in doc/interface.rst, tests for mutants 95 and 109 | mutant run f02: 29 of 30 and 19 of 20; 23 and 107 survive without a test | runs/function_checks.rst |
 | Kit update | `make kit-update` and its check | 168 banned cells; the frozen netlist holds 4,360 banned instances, 4,270 of them OAI22x1 | doc/specification.rst |
 | Kit-update ECO | `make eco` (swap, extract with the updated rules, repair, route), signoff/vlu_eco.toml, `make check-banned` and `make check-macros` | trial on r20: -183.4 ps at the new capacitance before the ECO, 4,360 cells swapped, -28.1 ps after the first repair round; no detailed route yet | r35, r36, runs/eco_trial.rst |
@@ -106,7 +106,9 @@ Open:
 - The post-route repair (`make repair`) has not run through. On r20 it added 1,081 repair
   and 3,050 hold buffers; clearing the nets beside every new or moved cell cleared 50,421
   nets (r32). The stage now pads the new cells instead, and its pin-access check passed (r33),
-  but its route had not finished when this README was written. The hold margin at global
+  but its route stopped after 45 minutes on DRT-1231 at the same flop's SE pin as in r22 and
+  r23, whose scan-enable net the repair had rebuilt between kept neighbour wires
+  (runs/closure_pass.rst). The stage does not yet run through. The hold margin at global
   route is now 15 ps so that little is left for it to repair.
 - No detailed route of the closure changes: the routing time against the 75 minutes aimed
   at, the routed setup of the wakeup loop and the select, hold, slew and clock slew are all
