@@ -35,14 +35,16 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $repair_max_passes
 report_step "setup repair"
 unset_case_analysis [get_ports scan_en]
+global_route -start_incremental -allow_congestion
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 report_step "hold repair"
 detailed_placement
 
-# Pass 2: route again from scratch with the hold buffers in place
-global_route -congestion_iterations $congestion_iterations -allow_congestion \
-    -congestion_report_file $reports/7_groute_congestion_timing.rpt
+# Pass 2: route the hold buffers' nets and the moved cells' nets, and keep every other route.
+# A second route from scratch took r37's worst setup slack from +50.2 to -143.3 ps, since it
+# rerouted the nets that the setup repair had sized.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_groute_congestion_timing.rpt
 report_step "second global route"
 
 # Pass 3: a last repair on the second route's parasitics. Only the nets that the repair and
@@ -53,7 +55,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 puts "Slew violations before the last repair: [sta::max_slew_violation_count]"
-global_route -start_incremental
+# Allow the first route's few overflowing cells here too, or the incremental route stops on
+# GRT-0232 (r26 and r37)
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_step "last repair_design"
 set_case_analysis 0 [get_ports scan_en]
@@ -68,7 +72,7 @@ if {$hold_misses > $last_hold_endpoint_limit} {
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 report_step "last hold repair"
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_last.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_groute_congestion_last.rpt
 report_step "last global route"
 
 # Report setup as the func mode sees it, with the scan enable held low, and hold with the
