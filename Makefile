@@ -288,3 +288,14 @@ bench:
 
 clean:
 	rm -rf $(BUILD)
+
+# Prove that the two mutants no bench run catches cannot change the ports, and see each proof
+# fail once the condition it rests on is removed
+FORMAL_DIR ?= build/formal
+.PHONY: prove-mutants
+prove-mutants:
+	@mkdir -p $(FORMAL_DIR)
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/alloc_reset_prove alloc_reset.sby prove
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/alloc_reset_short_reset alloc_reset.sby short_reset
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/outstanding_reset_merge outstanding_reset.sby merge
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/outstanding_reset_merge_early_group outstanding_reset.sby merge_early_group

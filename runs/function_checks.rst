@@ -141,10 +141,120 @@ Mutants caught, control        14 of 20      17      19
 Mutant 95 was caught by the long_latency run. The change to ``vlu_apb`` redrew number 109,
 which is now a mutant of ``vlu_agen`` and was caught. Mutant 9 was set aside by the tool.
 
-Mutants 23 and 107 still survive, and no test was written for them, because no input sequence
-reaches an output through either. Mutant 23 sets the reset value of slot 19's outstanding count
-to 8, but an allocation writes the count before any group of that slot can arrive, and
-``current`` reads only the count of the slot that a group selects. Mutant 107 lets
-``alloc_valid`` rise in the first reset cycle when a load was captured in the cycle before,
-but merge and retire take the reset at the next edge, ahead of the allocation. Neither argument
-was checked by a proof.
+Mutants 23 and 107 after run f02
+--------------------------------
+
+Both were reproduced on scratch copies of the RTL, and both survive every test that keeps
+to the interface. The proofs below show why, and one assumption of the proof for mutant 23 is
+still open.
+
+=======  ==============================================================================
+Mutant   Change
+=======  ==============================================================================
+23       A core reset writes 8 instead of 0 into the outstanding count of slot 19.
+107      ``alloc_valid`` loses its reset and takes ``capture_valid`` in every cycle, so it
+         is high after the first reset edge when a load was captured in the cycle that
+         ends at that edge.
+=======  ==============================================================================
+
+Reset on a captured load
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core_reset run now ends with four pulses of ``rst_n`` of the shortest legal length (3
+cycles) while loads stream in from the workload set, all hits at a latency of 1. The pulses
+begin 0 to 3 cycles after a dispatch transfer, and in 2 of the 4 a load is captured in the
+cycle that ends at the first reset edge, which is the case that mutant 107 changes. After
+each reset the run waits for 24 accepted loads, so slots 0 to 23 are allocated again at once.
+Every load must retire with its data, and the counters and ``STATUS`` are checked at the end.
+
+The run passes on the RTL and on the copies with mutant 23 or mutant 107, so it catches
+neither. With the pulse cut to a single clock edge, below the 3-cycle minimum under Resets in
+the Bukoba-VLU interface document, the run still passes on the RTL and fails on the copy with
+mutant 107:
+
+.. code-block:: text
+
+   ERROR cycle 7320 vrf: retire with no load in flight
+   ERROR cycle 7717: 0 loads accepted after the reset at offset 1, expected 24
+
+A one-edge reset ends before merge and retire see the stray ``alloc_valid``, so they allocate
+slot 0 to a load that does not exist. A reset of two or more edges resets both at that edge.
+This is the only input found that shows mutant 107, and the bench keeps to the legal length.
+
+Proofs
+~~~~~~
+
+``make prove-mutants`` runs the four SymbiYosys tasks below from ``formal/``, each in a folder
+of its own under ``FORMAL_DIR`` (default ``build/formal``). Together they took 11 minutes on one
+core. Each builds a miter of the RTL against a mutant that ``formal/mutate.tcl`` makes from it
+by one text change, and that script stops when the text is not found exactly once. The miter
+compares every output and every flop of the two copies except those that the mutant may change,
+so induction needs only two lemmas that the harnesses assert (the synchronizer output against
+the sampled ``rst_n``, and no decoded group of slot 19 before its allocation). The clock gates
+become clock enables (``formalff -declockgate``) on a behavioural model of the gate cell,
+``scan_en`` is 0 and every flop starts at 0.
+
+For mutant 107 the miter holds the core reset synchronizer, dispatch, the merge buffer and
+retire, and every other input of these is free in every cycle. ``alloc_valid`` reaches only the
+merge buffer and retire, and the rest of the unit sees only the outputs of dispatch, which are
+compared, so the reduction keeps every path from the mutant to a port. The row read of the
+merge buffer is an input that both copies share, because no bank write depends on an
+allocation and the read enable and row are compared. ``rst_n`` is low at power-on and stays
+low for at least 3 samples, as the interface requires.
+
+For mutant 23 the miter holds the merge buffer alone. It assumes that a group of slot 19
+reaches the merge buffer only at or after the edge that allocates slot 19 since the last reset
+edge, and it compares the count of slot 19 only once that allocation has taken place. A count
+that a reset wrote and no allocation has replaced is then never read.
+
+=========================  =====================  ====================  ===============================  ======
+SymbiYosys file            Task                   Engine, depth         Result                           Time
+=========================  =====================  ====================  ===============================  ======
+``alloc_reset.sby``        ``prove``              yices, induction, 4   pass, mutant 107 unobservable    406 s
+``alloc_reset.sby``        ``short_reset``        yices, BMC, 12        fails at step 9, as it must      121 s
+``outstanding_reset.sby``  ``merge``              yices, induction, 3   pass, mutant 23 unobservable     70 s
+                                                                        under the assumption
+``outstanding_reset.sby``  ``merge_early_group``  yices, BMC, 6         fails at step 3 on               43 s
+                                                                        ``slot_done[19]``, as it must
+=========================  =====================  ====================  ===============================  ======
+
+The two failing tasks are the same miters with the condition removed. In ``short_reset``
+``rst_n`` may rise after one low sample, and in ``merge_early_group`` a group of slot 19 may
+arrive before its allocation. SymbiYosys reports each as passed only because it failed
+(``expect fail``). The make target stops on any other outcome.
+
+What is still open
+~~~~~~~~~~~~~~~~~~
+
+The assumption of the proof for mutant 23 is not proved. The ``premise`` task of
+``formal/outstanding_reset.sby`` states it as an assertion on the whole unit, with the clock
+gates kept as latches (multiclock) and ``abc pdr``. Run as ``cd formal && sby -f
+outstanding_reset.sby premise``, it reached frame 16 and ended with ``DONE (TIMEOUT, rc=8)`` at
+its 25-minute limit, undecided, so it is left out of ``make prove-mutants``. A checker on a scratch copy
+of the RTL, not kept, tested the same rule for every slot over the twelve bench runs with seed
+1. It saw 14,690 groups reach the merge buffer, 247 of them in slot 19, and none before the
+allocation of its slot. Until the premise task passes, mutant 23 stays a survivor answered by a
+proof that rests on this assumption.
+
+The proof for mutant 107 holds only for resets of at least 3 samples. The interface does not
+say what a glitch on ``rst_n`` that spans a single clock edge does, and such a glitch makes the
+mutant visible. The gate-cell model (``formal/icg_model.sv``) is the project's own, written from
+the cell's function, and was not compared with the kit's.
+
+Run f03, ``signoff run signoff/vlu.toml --only mutants -j 1`` on the working tree with the new
+core_reset check, took 1584 s. The same tree passed ``lock``, ``design`` (14 of 14) and
+``bench`` (16 of 16) with ``bench_hit_groups_per_cycle=1``, and the twelve runs took 2.7 s of
+simulation together.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1584 s
+           note: survivor 23 (all): bit 3 of a constant inverted in 'memwr_v2', in the logic of u_merge.outstanding (Yosys's $memwr_v2, pin DATA, bit 3 of 5)
+           note: survivor 107 (control): rtl/vlu_dispatch.sv:192: u_core_reset_sync.stage2 stuck at 1 in 'if (core_reset) begin', in the logic of u_dispatch.alloc_valid
+
+=============================  ============  ======  ======  ======
+Figure                         Bar           f01     f02     f03
+=============================  ============  ======  ======  ======
+Mutants caught, all modules    26 of 30      28      29      29
+Mutants caught, control        14 of 20      17      19      19
+=============================  ============  ======  ======  ======

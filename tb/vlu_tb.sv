@@ -975,6 +975,7 @@ module vlu_tb;
     check_snapshot_in_reset();
     check_counters(0);
     check_orphan_core_reset();
+    check_reset_on_capture();
   endtask
 
   // A response while the core is in reset is ignored. One in the first cycle after the reset
@@ -999,6 +1000,38 @@ module vlu_tb;
     u_apb.read_expect(STATUS, 32'h0001_0000, 32'hFFFFFFFF, 0);
     u_apb.write_expect(STATUS, 32'h0001_0000, 0);
     $display("%s: a response in the first cycle after the core reset set ERR_ORPHAN", test);
+  endtask
+
+  // Pulse rst_n for the shortest legal time while loads stream in, at four offsets from the
+  // last transfer, so that a load is captured in the cycle that ends at the first reset edge.
+  // That load is dropped, and the 24 loads after each reset take slots 0 to 23 again.
+  task automatic check_reset_on_capture();
+    int captures = 0;
+    cache(1, 1, 0, 0, 0, 1, 1, 0);
+    cache_ready(0, 100, 0, 1, 1);
+    vrf_ready(0, 100, 0, 1, 1);
+    u_dispatch.valid_percent = 100;
+    use_set("workload");
+    for (int delay = 0; delay < 4; delay++) begin
+      wait_accepted(loads_accepted + 8, 400);
+      clocks(delay);
+      fork
+        pulse_core_reset(3);
+        begin
+          wait (reset_entry);
+          captures += int'(last_accept_cycle == cycle - 1);
+        end
+      join
+      wait (!core_in_reset && !was_in_reset);
+      wait_accepted(24, 400);
+      if (loads_accepted < 24)
+        fail($sformatf("%0d loads accepted after the reset at offset %0d, expected 24", loads_accepted, delay));
+    end
+    drain(20000);
+    if (captures == 0)
+      fail("no load captured in the cycle of the first reset edge");
+    $display("%s: %0d of 4 shortest resets began on a captured load", test, captures);
+    check_counters(0);
   endtask
 
   // An access that waits for the end of an APB reset begins its setup phase in the
