@@ -41,9 +41,8 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 report_step "hold repair"
 detailed_placement
 
-# Pass 2: route the hold buffers' nets and the moved cells' nets, and keep every other route.
-# A second route from scratch took r37's worst setup slack from +50.2 to -143.3 ps, since it
-# rerouted the nets that the setup repair had sized.
+# Pass 2: route the hold buffers' nets and the moved cells' nets, and keep every other route,
+# so that the nets that the setup repair sized keep the routes that it sized them on
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_groute_congestion_timing.rpt
 report_step "second global route"
 

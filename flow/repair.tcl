@@ -92,7 +92,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 # Pad the new and resized cells by a site on each side, so that they leave the pins of their
-# neighbours an access point (r22 and r23 stopped on DRT-1231 at an untouched flop's pin)
+# neighbours an access point
 set padded {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -214,9 +214,8 @@ if {[catch {pin_access} message]} {
     error "pin access failed before the route: $message"
 }
 report_step "pin access"
-# The router can stop on a pin that has lost its access point beside a new or moved cell
-# (DRT-1231), on a net that the repair did not touch. That net's wires are then cleared too, and
-# the route runs again.
+# Should the router still stop on a pin without an access point (DRT-1231), clear that pin's
+# net too and route again
 set attempts 0
 while {[catch {detailed_route -output_drc $reports/8_repair_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1} message]} {
     if {[incr attempts] > $repair_route_attempts || ![regexp {DRT-1231} $message]} {

@@ -107,3 +107,101 @@ not at wires, so it cannot see this. Two fixes are open: keep the post-route rep
 scan enable tree (its nets carry a constant in both sign-off modes, but they are still held
 to the slew limit), or, on DRT-1231, clear the wires of every net that crosses the named
 pin's cell before the next attempt. Each attempt costs about 45 minutes at 8 threads.
+
+DRT-1231 without a repair
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r39 routed r20's database again in detail (6 threads) with nothing changed, after an
+empty incremental global route for the guides. It stopped on the same pin, 52 minutes into
+its first iteration at 80%:
+
+.. code-block:: text
+
+   Completing 80% with 401 violations.
+   [ERROR DRT-1231] Pin u_replay.g_bank\[0\].g_select\[32\].older_than\[29\]$_SDFF_PN0_/SE does not have access point
+
+So the repair is not the cause. The SE pin of SDFHx1 has an M2 rail 1.02 um long, which on
+this flop runs from x 71.815 to 72.833 um. r20's route reaches it on M2 at y 70.155 um and
+leaves a separate M2 piece from x 71.820 to 71.829 um. Its end at 71.820 um lies on the edge
+of a router worker (7 global-route cells of 0.57 um, so x = 18 x 3.99 um). When a route
+starts with wires in place, the router gives a worker every pin that one of the worker's own
+wire ends touches, and then wants an access point of that pin inside the worker. This pin's
+access points all lie right of the edge, so the worker on the left stops. The last pass of a
+full route splits its wires at the same edges, so any later route on that database can meet
+such a pin.
+
+The post-route repair now clears, before its route, the wires of every net that has a wire
+end on a worker edge (the first pass's offset and the next two, 0, -2 and -5 cells) inside
+the box of one of its own pins. On r20 that is 175 nets, found in 101 seconds, among them
+``scan_en_bin_233``. Run r40 repeated r39 with those nets cleared, at 10 threads. It ran through all
+its iterations without DRT-1231 and ended with no violation:
+
+=========  ===========  ==========
+Iteration  Violations   Time
+=========  ===========  ==========
+0          2,115        33:54
+1          553          35:57
+2          495          12:38
+3          2            10:18
+4 to 6     0            3:27
+=========  ===========  ==========
+
+The detailed route took 1 hour 36 minutes at 10 threads, after 12 minutes of pin access and
+track assignment, and 31.6 GB at its peak. A route over an existing route is therefore not
+cheap here: its first two iterations visit the whole die. The retry loop on DRT-1231 stays as a
+fallback.
+
+Full pass from an empty build folder (r37, r38)
+-----------------------------------------------
+
+Run r37 started the whole flow from an empty build folder at commit 52e0617, with r19's
+global-route adjustments and every closure change above, at 8 threads (14 for routing).
+Synthesis to the clock tree gave exactly r31's figures: placement +1.5 ps, clock tree -3.1 ps
+with 1,840 hold buffers, port registers of ``clk`` from -21.5 to +32.1 ps about the mean and a
+worst register clock slew of 44.3 ps at SS, on placement parasitics.
+
+Its global-route stage made the first repair as r31 did, from -246.8 ps to +50.2 ps with no
+endpoint below the 50 ps margin, and inserted 1,057 hold buffers. After the second route, which
+ran from scratch, the last ``repair_design`` stopped on ``[ERROR GRT-0232] Routing congestion
+too high`` as r26's had. The first route had left 22 global-route cells one track over
+capacity, around the probe FIFOs (x 41 to 57 um, y 95 to 113 um) and at (152, 108) um, and an
+incremental route without ``-allow_congestion`` stops on any overflow that it cannot clear.
+
+The stage now runs the hold repair inside an incremental route, so that only the nets of the
+hold buffers and of moved cells are routed again and the nets that the setup repair sized keep
+their routes, and every incremental route allows the first route's overflow (commit 70198c3).
+Run r38 redid the stage in r37's build folder:
+
+=========================================  ==============  ==============
+Global-route stage                         r37             r38
+=========================================  ==============  ==============
+First setup repair (func, SS)              -246.8 to       -246.8 to
+                                           +50.2 ps        +50.2 ps
+Hold buffers, first pass                   1,057           1,057
+Second route                               from scratch    incremental
+Worst setup after it, scan enable free     -143.3 ps       -122.6 ps
+Last setup repair (func)                   stopped         +2.6 to +40.3 ps
+Hold buffers, last pass                    stopped         236
+Final setup (func) and hold                none            +0.4 ps, +14.6 ps
+Cells over capacity in the last route      none            0
+Stage time                                 stopped         69 min
+=========================================  ==============  ==============
+
+The worst setup figures after the second route are read with the scan enable free, so they
+include shift paths and are not those of the func mode; r37 gave no func figure at that point.
+The last hold repair may use all setup slack (``-setup_margin 0``), which took the func slack
+from +40.3 ps to +0.4 ps. The cell area is 14,969 um2, 65% of the core, with 4.8% SLVT.
+
+Stage times of this pass, with other runs beside it on the machine:
+
+==========  =========
+Stage       Time
+==========  =========
+1_synth     193 s
+2_floorplan 21 s
+3_pdn       116 s
+4_place     1,227 s
+5_scan      42 s
+6_cts       1,463 s
+7_groute    4,114 s
+==========  =========

@@ -44,3 +44,7 @@ r34,f8bf2d9,three global routes of r31's clock tree database with different laye
 r35,c63f593,kit-update ECO trial on r20: swap and first repair round (no detailed route),4,-0.0281,,,,,,,eco_trial.rst
 r36,c63f593,kit-update ECO trial on r20: second repair round (stopped before its global route),4,,,,,,,,eco_trial.rst
 r31,485b3d7,clock tree (probe queue guide),4,-0.0031,-0.0044,0.0006,,,14638,,closure_pass.rst
+r37,52e0617,full flow from an empty build folder to global route (stopped on GRT-0232 in the last repair),4,,,,,,,,closure_pass.rst
+r38,70198c3,global route of r37's clock tree database with an incremental second route,4,0.0004,0.0,0.0146,0,,14969,,closure_pass.rst
+r39,70198c3,detailed route of r20's database with nothing changed (stopped on DRT-1231),4,,,,,,,,closure_pass.rst
+r40,70198c3,detailed route of r20's database with 175 worker-edge nets cleared,4,,,,,0,,,closure_pass.rst

@@ -79,15 +79,16 @@ sign-off run has judged them yet.
 
 | Class | Change | Result | Run, record |
 |---|---|---|---|
-| Parasitic correlation | flow layer RC fitted to the r20 extraction (`make rc-calibration`) | total signal-net C within 1% of the extraction; worst-100 slack gap from +116 to +67 ps, not the 15 ps aimed at | runs/rc_calibration.rst |
+| Parasitic correlation | flow layer RC fitted to the r20 extraction (`make rc-calibration`); then a fit on the critical nets and a stage-by-stage comparison of the worst paths | total signal-net C within 1% of the extraction; worst-100 slack gap from +116 to +67 ps. The critical-net fit gave +61 ps; three quarters of the rest is wire resistance, since detailed routing makes 2.1 times the global route's vias. No table meets the 15 ps aimed at, and the flow keeps the first table | runs/rc_calibration.rst |
 | Hold buffers | scan chains stitched again by clock leaf after the tree; write clocks lead by 80 ps | 6,355 to 3,026 hold buffers at the clock tree stage (r28 against r29); r26 inserted 1,385 there | r29, runs/hold_buffers.rst |
 | Clock slew | leaf repair in the clock tree stage | worst register clock slew at SS 65.8 to 49.0 ps (placement parasitics); the 75 ps at TT came from one 87 µm leaf | r30, runs/clock_tree.rst |
 | Static IR drop | upper mesh at 5.4 µm (M7, M8) and 10.8 µm (M9), wider macro straps | 0.79% and 0.85% on a copy of r24's routed database with the new grid, against 3.78% and 3.62% | runs/ir_drop.rst |
 | Routing | global-route adjustments 0.50, 0.40 and 0.25 on M2 to M4 | r26's global-route stage stopped on GRT-0232; the first route's overflow rose from 32 to 376, nearly all on M6 (r34), so the flow is back at r19's adjustments | r26, r34, runs/closure_pass.rst |
+| Global-route passes | the hold repair runs inside an incremental route, and every incremental route allows the first route's overflow | at r19's adjustments, r37's last repair stopped on GRT-0232 after a second route from scratch; with the change (r38) the last setup repair began at +2.6 ps in func and ended at +40.3 ps | r37, r38, runs/closure_pass.rst |
 | Setup at SS | repairs at global route keep 50 ps of margin, slew margin 15% | r31's first global-route repair took the worst slack from -221.5 to +48.6 ps, 2 endpoints short of the margin | r31, runs/closure_pass.rst |
 | Probe queue | a 16 by 12 µm placement region beside the L1 request pins for `u_probe.queue_*` | placement met at +1.5 ps (r31) against -42.0 ps without it (r26), and the clock tree stage at -3.1 ps against -80.9 ps | r31, runs/closure_pass.rst |
-| Post-route repair | new cells padded by a site, `pin_access` before the route, neighbours' nets no longer cleared | on r20's route, pin access passed after 4,348 new, resized or moved cells, but the route stopped on DRT-1231 at the same SE pin as before (r33) | r33, runs/closure_pass.rst |
-| Function | snapshot fix, orphan rules settled in doc/interface.rst, tests for mutants 95 and 109 | mutant run f02: 29 of 30 and 19 of 20; 23 and 107 survive without a test | runs/function_checks.rst |
+| Post-route repair | new cells padded by a site, `pin_access` before the route, neighbours' nets no longer cleared; nets with a wire end on a router worker's edge over one of their pins cleared before the route | r33 stopped on DRT-1231 at the same SE pin as r22 and r23. A route of r20 with nothing changed stopped there too (r39): a wire end on the worker edge over the pin's M2 rail. With the 175 such nets cleared the route passed the point (r40) | r39, r40, runs/closure_pass.rst |
+| Function | snapshot fix, orphan rules settled in doc/interface.rst, tests for mutants 95 and 109; shortest legal resets on a captured load in the core_reset run; `make prove-mutants` | mutant run f03: 29 of 30 and 19 of 20. Mutant 107 is proved unobservable for legal resets; mutant 23 is proved unobservable under one assumption whose own proof stopped undecided | runs/function_checks.rst |
 | Kit update | `make kit-update` and its check | 168 banned cells; the frozen netlist holds 4,360 banned instances, 4,270 of them OAI22x1 | doc/specification.rst |
 | Kit-update ECO | `make eco` (swap, extract with the updated rules, repair, route), signoff/vlu_eco.toml, `make check-banned` and `make check-macros` | trial on r20: -183.4 ps at the new capacitance before the ECO, 4,360 cells swapped, -28.1 ps after the first repair round; no detailed route yet | r35, r36, runs/eco_trial.rst |
 | Hand-off views | `make views` and `make check-views` | LEF, Liberty at SS, TT and FF, SDC per mode, netlist and SPEF written from r20 and held to the RTL ports | doc/integration.rst |
@@ -104,12 +105,11 @@ Open:
   global-route margin stands in for that until the routed result of r26 is read. The capture
   registers of `l1_req_ready` missed by 80.9 ps after the clock tree stage of r26.
 - The post-route repair (`make repair`) has not run through. On r20 it added 1,081 repair
-  and 3,050 hold buffers; clearing the nets beside every new or moved cell cleared 50,421
-  nets (r32). The stage now pads the new cells instead, and its pin-access check passed (r33),
-  but its route stopped after 45 minutes on DRT-1231 at the same flop's SE pin as in r22 and
-  r23, whose scan-enable net the repair had rebuilt between kept neighbour wires
-  (runs/closure_pass.rst). The stage does not yet run through. The hold margin at global
-  route is now 15 ps so that little is left for it to repair.
+  and 3,050 hold buffers (r32). Its route stopped on DRT-1231 in r22, r23 and r33, and a route
+  of r20 with nothing changed stopped at the same pin (r39), so the cause lies in routing over
+  an existing route, not in the repair. The stage now clears the nets that end a wire on a
+  router worker's edge over one of their pins; with that, the unchanged route of r20 passed
+  the point (r40), but the repair stage itself has not yet routed with it.
 - No detailed route of the closure changes: the routing time against the 75 minutes aimed
   at, the routed setup of the wakeup loop and the select, hold, slew and clock slew are all
   unmeasured. Moving long wires off M2 to M4 overflowed M6 (r34).
@@ -118,8 +118,12 @@ Open:
 - Static IR drop on a routed database of the new grid, and the new grid's cost in M7 tracks
   (26.6% against 6.8%). Sign-off adds the specification's 1.5 mW to each macro's own Liberty
   power, which makes 72 of the block's 102 mW.
-- Mutants 23 and 107 survive. By reading the RTL neither can reach an output, but no proof was
-  made.
+- Mutants 23 and 107 survive. The proof for mutant 23 rests on an assumption (no group of a
+  slot before its allocation) whose own proof stopped undecided after 25 minutes, and the one
+  for mutant 107 on resets of at least 3 cycles.
+- Global-route slack correlation: the estimate reads the worst 100 endpoints 60 to 67 ps
+  better than the extraction, against about 15 ps aimed at, after three attempts
+  (runs/rc_calibration.rst). The 50 ps setup margin at global route stands in for it.
 - The kit-update ECO (`vlu_eco`) has not run under make or been routed, and release 1.0 is not
   made.
 - The known weaknesses listed in doc/specification.rst.
@@ -128,7 +132,7 @@ Open:
 
 The project needs these installed tools: **`signoff`** (the project's sign-off command,
 version 1.6d), Yosys with `read_slang`, OpenROAD, Verilator 5, Python 3, GNU make, and
-`rumur` (from Debian) for `make model`. The ASAP7 kit is read in place from the
+`rumur` (from Debian) for `make model`, and SymbiYosys with Yices for `make prove-mutants`. The ASAP7 kit is read in place from the
 OpenROAD flow scripts' platform (`$FLOW_HOME/platforms/asap7`); no kit file is copied into
 the repository.
 
@@ -162,6 +166,7 @@ timing-driven global placement.
 | `signoff run signoff/vlu.toml -D build=DIR` | judges the views of another build folder |
 | `make bench` | `signoff run signoff/vlu.toml --only lock,design,bench` |
 | `make model` | the Murphi models of the replay protocol (outside CI, about 5 minutes) |
+| `make prove-mutants` | the SymbiYosys proofs that mutants 23 and 107 cannot reach a port, each with a variant that must fail (outside CI, about 11 minutes) |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases in tests/cases/ from model/vlu_ref.py |
 
 Icarus Verilog (`iverilog`) and KLayout are needed for `make check-reset-x` and `make gds`.
