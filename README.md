@@ -93,9 +93,12 @@ sign-off run has judged them yet.
 | Kit-update ECO | `make eco` (swap, extract with the updated rules, repair, route), signoff/vlu_eco.toml, `make check-banned` and `make check-macros` | trial on r20: -183.4 ps at the new capacitance before the ECO, 4,360 cells swapped, -28.1 ps after the first repair round; no detailed route yet | r35, r36, runs/eco_trial.rst |
 | Hand-off views | `make views` and `make check-views` | LEF, Liberty at SS, TT and FF, SDC per mode, netlist and SPEF written from r20 and held to the RTL ports | doc/integration.rst |
 
-Runs r26 and r31 rebuilt the flow with the changes above; neither reached a detailed route
-in this pass (runs/closure_pass.rst), so no routed or signed-off figure of the closure changes
-exists yet.
+Runs r26 and r31 rebuilt the flow with the changes above and stopped before a detailed route.
+Run r37 rebuilt it from an empty build folder (commit 52e0617), and r38 redid its global-route
+stage with the incremental second route (commit 70198c3): setup +0.4 ps in func at SS and hold
++14.6 ps on global-route parasitics, no cell over capacity, 65% of the core, in 69 minutes
+(runs/closure_pass.rst). Its detailed route had not finished when this was written, so no
+routed or signed-off figure of the closure changes exists yet.
 
 Open:
 
