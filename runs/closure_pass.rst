@@ -205,3 +205,19 @@ Stage       Time
 6_cts       1,463 s
 7_groute    4,114 s
 ==========  =========
+
+r38's detailed route (``make route``, 14 threads) had finished two iterations when this record
+was written:
+
+=========  ===========  ==========
+Iteration  Violations   Time
+=========  ===========  ==========
+0          41,917       44:16
+1          17,746       48:06
+=========  ===========  ==========
+
+The first iteration left about as many violations as r20's (46,966), so the global-route
+adjustments and padding of this pass have not made detailed routing cheaper, and the route
+will take far longer than the 75 minutes aimed at. The stage asks the router for a violation
+report after every iteration (``-drc_report_iter_step 1``), but this version wrote none, so the
+place and layer of the first iteration's violations are still unread.

@@ -113,9 +113,13 @@ Open:
   an existing route, not in the repair. The stage now clears the nets that end a wire on a
   router worker's edge over one of their pins; with that, the unchanged route of r20 passed
   the point (r40), but the repair stage itself has not yet routed with it.
-- No detailed route of the closure changes: the routing time against the 75 minutes aimed
-  at, the routed setup of the wakeup loop and the select, hold, slew and clock slew are all
-  unmeasured. Moving long wires off M2 to M4 overflowed M6 (r34).
+- No detailed route of the closure changes has finished: the routed setup of the wakeup loop
+  and the select, hold, slew and clock slew are unmeasured. r38's detailed route took 44
+  minutes for its first iteration at 14 threads and left 41,917 violations, close to r20's
+  46,966, so the 75 minutes aimed at for the whole route are not in reach with the present
+  adjustments. Moving long wires off M2 to M4 overflowed M6 (r34). The router did not write
+  the per-iteration violation reports that the stage asks for, so where the first
+  iteration's violations lie is still unread.
 - Port registers of `clk` spread 61.2 ps from the mean (r24) against the 45 ps aimed at; the
   leaf repair brings the late end only to +45 ps at the clock tree stage.
 - Static IR drop on a routed database of the new grid, and the new grid's cost in M7 tracks
@@ -153,7 +157,7 @@ timing-driven global placement.
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make repair`, `make final`, `make gds` | one flow stage each, with a database in build/vlu/; a stage is redone when the content of its inputs changes |
 | `make rc-calibration` | fits flow/settings/layer_rc.csv to the extraction of a build folder's detailed route |
-| `make repair` | extracts the routed database (8_route.spef), repairs it on that SPEF at SS, TT and FF, and routes the changed nets and their neighbours' nets again (8_repair.odb) |
+| `make repair` | extracts the routed database (8_route.spef), repairs it on that SPEF at SS, TT and FF, and routes again the changed nets and the nets that end a wire on a router worker's edge over one of their pins (8_repair.odb) |
 | `make final` | the final database, DEF, netlist and SPEF, from the post-route repair; `FINAL_FROM=8_route` takes them from the detailed route as it stands |
 | `make signoff` | rebuilds everything to the GDS, runs `signoff run signoff/vlu.toml --record` and the project's own checks, then builds the kit-update ECO and runs `signoff run signoff/vlu_eco.toml --record` and the ECO's checks (hours, outside CI) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
