@@ -31,12 +31,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 source flow/place_guides.tcl
+source flow/place_blockages.tcl
 
-# Place globally, timing-driven and routability-driven, with the scan flops and clock gates
-# in. The routability mode inflates the cells where the estimated wire density is high: on
-# r38 the detailed route's violations lay where the global route's guides were densest on M5
-# and M7, among replay bank 0's age matrix (runs/closure_pass.rst).
-global_placement -timing_driven -routability_driven -density $place_density \
+# Place globally, timing-driven, with the scan flops and clock gates in. Routability-driven
+# placement is left off: at this size it reverts and reinflates for a quarter of an hour
+# without bringing the estimated congestion under 1.37, and on r43 it lowered the global
+# route's guide area in the bins of r38's detailed-route violations by 2 to 10% only.
+global_placement -timing_driven -density $place_density \
     -timing_driven_net_reweight_overflow $timing_reweight_overflow
 report_step "global placement"
 
