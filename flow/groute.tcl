@@ -68,7 +68,11 @@ puts "Hold endpoints missing on the second route's parasitics: $hold_misses"
 if {$hold_misses > $last_hold_endpoint_limit} {
     estimate_parasitics -placement
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+# Hold buffers keep the same setup slack as in pass 1: the worst paths read about 60 ps worse
+# extracted than estimated (runs/rc_calibration.rst), and on r38 this repair at a setup margin
+# of 0 took func setup from +40.3 to +0.4 ps. Hold endpoints that it leaves are repaired on
+# the routed parasitics.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 report_step "last hold repair"
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_groute_congestion_last.rpt
