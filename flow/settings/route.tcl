@@ -5,6 +5,9 @@ set lib_corners {SS FF}
 
 # Routing has the machine to itself, so it takes more threads than the other stages
 set route_threads 14
+if {[info exists ::env(ROUTE_THREADS)]} {
+    set route_threads $::env(ROUTE_THREADS)
+}
 
 # Signals on M2 to M7 and clocks from M4, leaving M8 and M9 to the grid
 set signal_layers {M2 M7}
