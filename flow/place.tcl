@@ -31,7 +31,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 source flow/place_guides.tcl
-source flow/place_blockages.tcl
 
 # Place globally, timing-driven, with the scan flops and clock gates in. Routability-driven
 # placement is left off: at this size it reverts and reinflates for a quarter of an hour
@@ -40,6 +39,12 @@ source flow/place_blockages.tcl
 global_placement -timing_driven -density $place_density \
     -timing_driven_net_reweight_overflow $timing_reweight_overflow
 report_step "global placement"
+
+# Blockages under the replay macros' pin edges. They are made after global placement and the
+# legalization moves the cells out of them: made before it, the global placer counted their
+# area into the probe queue's region as well, whose free area then came out negative, and it
+# diverged (GPL-0305, r44).
+source flow/place_blockages.tcl
 
 # Build the scan enable tree by location, since repair_design takes minutes to chain buffers
 # along all 14,000 loads
