@@ -21,10 +21,10 @@ YOSYS := yosys -c
 OPENROAD := openroad -no_init -no_splash -exit
 
 SYNTH_INPUTS := $(RTL) flow/settings/common.tcl flow/settings/synth.tcl flow/synth.tcl
-FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(PLATFORM) flow/settings/floorplan.tcl flow/floorplan.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(PLATFORM) flow/settings/floorplan.tcl flow/floorplan.tcl flow/row_cuts.tcl flow/pins.tcl \
 	flow/scan_swap.tcl
 PDN_INPUTS := $(BUILD)/2_floorplan.odb $(PLATFORM) flow/settings/floorplan.tcl flow/settings/pdn.tcl flow/pdn.tcl
-PLACE_INPUTS := $(BUILD)/3_pdn.odb $(PLATFORM) $(SDC) flow/settings/place.tcl flow/place.tcl flow/place_blockages.tcl flow/scan_enable.tcl \
+PLACE_INPUTS := $(BUILD)/3_pdn.odb $(PLATFORM) $(SDC) flow/settings/place.tcl flow/place.tcl flow/scan_enable.tcl \
 	flow/reports.tcl flow/place_guides.tcl
 SCAN_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) flow/settings/floorplan.tcl flow/settings/scan.tcl flow/scan.tcl
 CTS_INPUTS := $(BUILD)/5_scan.odb $(PLATFORM) $(SDC) flow/settings/cts.tcl flow/cts.tcl flow/reports.tcl \

@@ -102,7 +102,9 @@ dict for {name inst} $macros {
     lappend placed $inst
 }
 
-# Cut rows around the macros and insert taps and end caps
+# Cut rows under the replay macros' pin edges, then around the macros, and insert taps and
+# end caps
+source flow/row_cuts.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 

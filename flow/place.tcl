@@ -40,12 +40,6 @@ global_placement -timing_driven -density $place_density \
     -timing_driven_net_reweight_overflow $timing_reweight_overflow
 report_step "global placement"
 
-# Blockages under the replay macros' pin edges. They are made after global placement and the
-# legalization moves the cells out of them: made before it, the global placer counted their
-# area into the probe queue's region as well, whose free area then came out negative, and it
-# diverged (GPL-0305, r44).
-source flow/place_blockages.tcl
-
 # Build the scan enable tree by location, since repair_design takes minutes to chain buffers
 # along all 14,000 loads
 source flow/scan_enable.tcl

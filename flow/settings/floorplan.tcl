@@ -23,3 +23,10 @@ set pin_length 0.4
 set tap_cell TAPCELL_ASAP7_75t_$main_vt
 set tap_distance 25
 set scan_flop_pattern {^SDFHx[1-4]_ASAP7_75t_}
+
+# Rows cut under the south end of each replay macro's pin edge: macro name pattern, width
+# across the edge, depth below the macro, gap to the macro and shortest row part kept (um).
+# The width and depth cover the column where r38's detailed route left 92% of its last
+# violations (x 38 to 46 um, y 74 to 94 um, under replay bank 0's low macro at x 41.8 um,
+# y 94.0 um); the gap is the halo.
+set pin_escape_cut {u_replay.g_bank*.u_sram_*.u_macro 8.0 20.0 2.0 1.0}

@@ -35,9 +35,3 @@ set repair_max_passes 100
 set placement_guides {
     probe_queue {u_probe.queue_*} {64.0 104.0 80.0 116.0}
 }
-
-# Blockages under the south end of each replay macro's pin edge: macro name pattern, width
-# across the edge, depth below the macro and gap to the macro (um). The width and depth cover
-# the column where r38's detailed route left 92% of its last violations (x 38 to 46 um, y 74
-# to 94 um, under replay bank 0's low macro at x 41.8 um, y 94.0 um); the gap is the halo.
-set pin_escape_blockage {u_replay.g_bank*.u_sram_*.u_macro 8.0 20.0 2.0}
