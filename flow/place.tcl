@@ -34,7 +34,8 @@ source flow/place_guides.tcl
 
 # Place globally, timing-driven, with the scan flops and clock gates in. Routability-driven
 # placement is left off: at this size it reverts and reinflates for a quarter of an hour
-# without bringing the estimated congestion under 1.37.
+# without bringing the estimated congestion under 1.37, and on r43 it lowered the global
+# route's guide area in the bins of r38's detailed-route violations by 2 to 10% only.
 global_placement -timing_driven -density $place_density \
     -timing_driven_net_reweight_overflow $timing_reweight_overflow
 report_step "global placement"
