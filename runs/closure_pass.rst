@@ -212,12 +212,178 @@ was written:
 =========  ===========  ==========
 Iteration  Violations   Time
 =========  ===========  ==========
-0          41,917       44:16
-1          17,746       48:06
+0          51,427       44:16
+1          18,475       48:06
 =========  ===========  ==========
 
-The first iteration left about as many violations as r20's (46,966), so the global-route
+(These two counts were first recorded as 41,917 and 17,746, which were the router's progress
+lines at 90% of each iteration, not its count at the iteration's end; corrected here.) The first
+iteration left about as many violations as r20's (46,966), so the global-route
 adjustments and padding of this pass have not made detailed routing cheaper, and the route
 will take far longer than the 75 minutes aimed at. The stage asks the router for a violation
-report after every iteration (``-drc_report_iter_step 1``), but this version wrote none, so the
-place and layer of the first iteration's violations are still unread.
+report after every iteration (``-drc_report_iter_step 1``). This version writes them with the
+iteration appended to the name (``8_route_drc.rpt-1.rpt`` and so on), which the record above
+missed; they are read in the next section.
+
+Where r38's detailed route left its violations
+==============================================
+
+r38's route went on after the record above: iterations 2 to 8 left 17,088, 3,264, 1,602, 1,102,
+714, 631 and 487 violations, at 41, 26, 10, 8.5 and about 7.5 minutes an iteration, and the
+route was stopped with the session at about 3.5 hours, with no ``8_route.odb`` written. r20's
+route of the first pass had gone from 46,966 through 14,024, 12,151, 1,252, 112 and 5 to 0 in
+seven iterations; r38's fell as fast for three iterations and then stalled. Its
+per-iteration reports were read with ``scripts/drc_bins.py``, which bins each
+violation by the centre of its box into 10 um squares:
+
+.. code-block:: text
+
+   8_route_drc.rpt-1.rpt (after iteration 1; 729 of the entries are rechecks)
+   18475 violations, 239 bins of 10 um
+   layers: M2 6306, M3 4793, M4 4613, M5 795, V3 584, M1 551, V4 398, M6 286, V2 59, V5 58, V6 19, M7 13
+   17 bins with at least 250, holding 47% of the violations:
+     x   40.0 to   50.0, y   80.0 to   90.0: 1314
+     x   50.0 to   60.0, y   80.0 to   90.0: 908
+     x   30.0 to   40.0, y   70.0 to   80.0: 670
+     x  180.0 to  190.0, y  110.0 to  120.0: 631
+     x   30.0 to   40.0, y   80.0 to   90.0: 624
+     x  170.0 to  180.0, y  110.0 to  120.0: 616
+     ...
+
+   8_route_drc.rpt-8.rpt (after iteration 8)
+   487 violations, 13 bins of 10 um
+   layers: M2 177, M4 121, M3 117, V3 26, M5 24, V4 11, V2 6, M6 3, M1 2
+   5 bins with at least 20, holding 91% of the violations:
+     x   40.0 to   50.0, y   80.0 to   90.0: 247
+     x   40.0 to   50.0, y   90.0 to  100.0: 77
+     x   40.0 to   50.0, y   70.0 to   80.0: 53
+     x   30.0 to   40.0, y   80.0 to   90.0: 35
+     x  180.0 to  190.0, y  110.0 to  120.0: 30
+
+The violations are end-of-line keep-outs, shorts and spacing on M2 to M4 (95% of them), not
+the M7 spots of r20's picture. After iteration 1, 13 of the 17 worst bins lie south and
+south-west of replay bank 0's macro pair (x 30 to 70 um, y 60 to 100 um), three around replay
+bank 1's (x 130 to 160 um, y 80 to 90 um) and two at the north-east corner, among the input
+buffers and hold buffers of ``l1_rsp_data[511:256]``. The bank 1 bins cleared by iteration 5,
+and the north-east corner kept 30 to 100 violations through iteration 8. From iteration 4 on,
+two thirds of the rest lay in bank 0's bins, most of them in a column about 8 um wide, x 38
+to 46 um and y 74 to 94 um, under the west edge of ``u_replay.g_bank[0].u_sram_lo`` (x
+41.8 um, y 94.0 um). That edge carries all 208 signal pins of the macro on M4 at a 0.096 um
+pitch, starting with the 64 ``rdata_out`` pins at its south end; the cells below it are the
+bank's age matrix (``g_select``, ``older_than``) and its select tree. The nets named in the
+last reports are the matrix's broadcast and select nets, with 5 to 44 sinks spread over 30 to
+60 um, and ``rdata_out`` and ``wdata_in`` nets of the macro.
+
+The global route's guides of the same database (``scripts/guide_dump.tcl``, then
+``drc_bins.py --guides``) show what the global router let through those bins. Guide area
+per bin area by layer, over the whole die and over the 17 bins, and its correlation with the
+violation count per bin:
+
+=====  =========  ===========  ===========
+Layer  All bins   The 17 bins  Correlation
+=====  =========  ===========  ===========
+M2     8.92       13.83        0.48
+M3     7.73       14.02        0.57
+M4     5.25       10.64        0.62
+M5     2.51       8.24         0.77
+M6     2.65       6.09         0.52
+M7     0.40       2.42         0.74
+=====  =========  ===========  ===========
+
+The global route's last report gave no overflow in these bins except nine cells at the macro's
+south-west corner (x 41.6 to 45.0 um, y 93.5 to 103.7 um), so its model counts the tracks as
+free. The bins hold 1.6 to 1.8 times the die's mean guide area on M2 and M3 and 3 to 6 times
+on M5 and M7: many long nets run through the bank's matrix, and each of their pins there needs
+a via stack down to M1 through M2 to M4 tracks that the global router does not reserve. This
+is what its capacity adjustments stand for, and the flow's are uniform (0.25 on M2 and M3,
+0.10 on M4 and M5).
+
+r41 restarted the same detailed route on the same database at the same 14 threads, to give
+the closure changes a routed database. Its counts repeat r38's exactly (51,427, 18,475,
+17,088, 3,264, 1,602 and 1,102 after iterations 0 to 5), so the router repeats at a fixed
+thread count; only the times differ, by up to a quarter, with the other runs on the machine.
+
+Trial r42: global-route region adjustments in the violation bins
+-----------------------------------------------------------------
+
+r42 redid the global-route stage of r38's clock tree database (branch commit 30654dc, not on
+main) with a further capacity adjustment of 0.25 on M2 to M5 in the 17 bins above, generated
+by a branch version of ``scripts/drc_bins.py`` from r38's report after iteration 1, so that the global
+router would move the through traffic out of them. It ran at 4 threads beside r41's detailed
+route.
+
+=================================  ==============  ==============
+First global route                 r38             r42
+=================================  ==============  ==============
+Cells over capacity                38              640
+Time to the end of the first route 356 s (14 thr.) 1,831 s (4 thr.)
+=================================  ==============  ==============
+
+The overflow lay in and around the adjusted bins (43 cells at x 40 to 50 um, y 100 to 110 um,
+37 at x 50 to 60 um, y 60 to 70 um, and so on), so the neighbourhood had no room to take the
+traffic either: the bank's area holds more wire than its tracks carry once the adjustment
+counts the pins' share, and moving routes cannot cure that. The stage was stopped after the
+first route. The demand has to fall where it arises, in the placement.
+
+Trial r43: routability-driven placement
+---------------------------------------
+
+r43 redid placement from r37's power-grid database with ``global_placement -timing_driven
+-routability_driven`` (branch commit 80f5972, not on main; one thread). The routability mode
+inflated the cells by 7.1% (weighted congestion 1.18), and the placed setup slack came out
+-4.7 ps against r37's +1.5 ps. To judge it before a clock tree, a scratch global route (the
+flow's layers and adjustments, no repair) ran on both placements, and its guides were read as
+above, in the 17 bins of r38's violations:
+
+=====  ========================  ========================
+Layer  r37 placement: all / 17   r43 placement: all / 17
+=====  ========================  ========================
+M2     8.00 / 12.10              8.03 / 12.04
+M3     6.73 / 11.93              6.59 / 11.67
+M4     4.26 / 8.65               4.29 / 8.43
+M5     1.99 / 6.35               1.93 / 5.98
+M7     0.30 / 1.57               0.27 / 1.42
+=====  ========================  ========================
+
+The placement-level route shows the same pattern as r38's (the 17 bins carry 3.2 times the
+die's mean guide area on M5), so it serves to judge placements. The routability mode lowered
+the bins' guide area by 1 to 10% only, and the ten bins with the most guide area on M2 to M5
+were the same bank 0 and bank 1 bins in both (47.4 against 48.2 at the worst, median 21.1
+against 21.2). Its estimate sees wire density from net boxes, and the long nets through the
+bank are not moved by inflating the cells under them. It stays off.
+
+Trial r44: rows cut under the replay macros' pin edges
+------------------------------------------------------
+
+The demand in the column comes from two sources that meet there: the wires of the macro's
+pins, which leave its pin edge on M4 and turn south, and the pins of the cells below, each of
+which takes a via stack. The first cannot move; the second can. r44 cuts the rows in a box
+8 um wide across the south end of each replay macro's pin edge and 18 um deep below the
+macro's halo (``flow/row_cuts.tcl``, from the floorplan on), so that no cell stands there, as
+the macros' halos do. Four boxes of 144 um2 take 2.5% of the rows; the global placer's
+utilization rose from 59.9% to 61.8% against its target density of 0.62. Branch commits
+a3e4eef to e28556f, not on main.
+
+Two first tries failed and are kept as the reason for the row cuts: a placement blockage made
+before global placement stopped it with ``GPL-0305`` (diverged), since the placer counted the
+blockages' 576 um2 into the probe queue's region of 192 um2 as well (``Fixed instances area:
+582.209``, utilization -20.2%); made after global placement, it failed the placement check,
+since the taps and end caps that stood in the boxes were no longer in rows.
+
+At placement (4 threads beside r41's route), judged by the same scratch global route:
+
+============================================  ==============  ==============
+                                              r37             r44
+============================================  ==============  ==============
+Placed setup (func, SS)                       +1.5 ps         -2.2 ps
+Scratch route: cells over capacity            18              4
+Guide area in the 17 bins, M2 / M3            12.10 / 11.93   10.62 / 9.90
+Guide area in the 17 bins, M4 / M5 / M7       8.65 / 6.35 /   8.33 / 5.07 /
+                                              1.57            0.99
+Highest bin, M2 to M5 together                48.2            43.8
+99th percentile of the bins, M2 to M5         45.5            42.5
+============================================  ==============  ==============
+
+The cut lowers the peak demand by 9% and moves the worst bin away from the macro's corner
+(x 40 to 50 um, y 80 to 90 um, to x 30 to 40 um). The pin-access layers M2 and M3 lose 12 to
+17% in the bins, and M7 a third.

@@ -48,3 +48,7 @@ r37,52e0617,full flow from an empty build folder to global route (stopped on GRT
 r38,70198c3,global route of r37's clock tree database with an incremental second route,4,0.0004,0.0,0.0146,0,,14969,,closure_pass.rst
 r39,70198c3,detailed route of r20's database with nothing changed (stopped on DRT-1231),4,,,,,,,,closure_pass.rst
 r40,70198c3,detailed route of r20's database with 175 worker-edge nets cleared,4,,,,,0,,,closure_pass.rst
+r41,70198c3,detailed route of r38's global route (repeats r38; stopped after iteration 9),4,,,,,411,,,closure_pass.rst
+r42,30654dc,global route of r38's clock tree database with region adjustments (stopped after the first route),4,,,,640,,,,closure_pass.rst
+r43,80f5972,placement with routability-driven global placement (trial),4,-0.0047,,,,,,,closure_pass.rst
+r44,e28556f,row cuts under the replay macros' pin edges to the clock tree stage (stopped by the session's end),4,-0.0022,,,,,,,closure_pass.rst

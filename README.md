@@ -114,12 +114,14 @@ Open:
   router worker's edge over one of their pins; with that, the unchanged route of r20 passed
   the point (r40), but the repair stage itself has not yet routed with it.
 - No detailed route of the closure changes has finished: the routed setup of the wakeup loop
-  and the select, hold, slew and clock slew are unmeasured. r38's detailed route took 44
-  minutes for its first iteration at 14 threads and left 41,917 violations, close to r20's
-  46,966, so the 75 minutes aimed at for the whole route are not in reach with the present
-  adjustments. Moving long wires off M2 to M4 overflowed M6 (r34). The router did not write
-  the per-iteration violation reports that the stage asks for, so where the first
-  iteration's violations lie is still unread.
+  and the select, hold, slew and clock slew are unmeasured. r38's detailed route (14 threads)
+  left 51,427 violations after its first iteration (44 minutes) and 411 after its tenth, about
+  3.5 hours in, when it was stopped. From the fourth iteration on, most of what was left lay in
+  one column under the pin edge of replay bank 0's lower macro, where long nets through the
+  bank's age matrix meet the macro's pin wires (runs/closure_pass.rst). Region adjustments at
+  global route (r42) and routability-driven placement (r43) did not lower that demand; rows
+  cut under the south end of each replay macro's pin edge (r44) lowered the peak guide area
+  there by 9% at placement, and are now in the flow, but have not yet been routed.
 - Port registers of `clk` spread 61.2 ps from the mean (r24) against the 45 ps aimed at; the
   leaf repair brings the late end only to +45 ps at the clock tree stage.
 - Static IR drop on a routed database of the new grid, and the new grid's cost in M7 tracks
