@@ -115,8 +115,8 @@ Open:
   the point (r40), but the repair stage itself has not yet routed with it.
 - No detailed route of the closure changes has finished: the routed setup of the wakeup loop
   and the select, hold, slew and clock slew are unmeasured. r38's detailed route (14 threads)
-  left 51,427 violations after its first iteration (44 minutes) and 411 after its tenth, about
-  3.5 hours in, when it was stopped. From the fourth iteration on, most of what was left lay in
+  left 51,427 violations after its first iteration (44 minutes) and 487 after its ninth, about
+  3.5 hours in, when it was stopped; its exact repeat r41 reached 411 after the tenth. From the fourth iteration on, most of what was left lay in
   one column under the pin edge of replay bank 0's lower macro, where long nets through the
   bank's age matrix meet the macro's pin wires (runs/closure_pass.rst). Region adjustments at
   global route (r42) and routability-driven placement (r43) did not lower that demand; rows
