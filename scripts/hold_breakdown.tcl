@@ -59,6 +59,7 @@ proc pin_class {iterm} {
     if {[string match SDF* $cell]} {
         switch -- $pin {
             SI {return scan}
+            SE {return scan_enable}
             D {return functional}
         }
         error "hold buffer reaches [[$iterm getInst] getName]/$pin ($cell)"
@@ -216,6 +217,9 @@ foreach buffer $hold_buffers {
     } elseif {"output_port" in $classes} {
         set class output_port
         regsub {\[[0-9]+\]$} [lindex [dict keys [dict filter $endpoints value output_port]] 0] {} detail
+    } elseif {"scan_enable" in $classes} {
+        set class scan
+        set detail enable
     } elseif {"scan" in $classes} {
         set class scan
         set detail [expr {[llength $classes] > 1 ? "mixed" : "shift"}]
