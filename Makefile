@@ -299,3 +299,13 @@ prove-mutants:
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/alloc_reset_short_reset alloc_reset.sby short_reset
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/outstanding_reset_merge outstanding_reset.sby merge
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/outstanding_reset_merge_early_group outstanding_reset.sby merge_early_group
+
+# Prove the premise of the mutant 23 proof on the whole unit, in its own target because the back
+# part alone takes about 16 minutes
+.PHONY: prove-premise
+prove-premise:
+	@mkdir -p $(FORMAL_DIR)
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/outstanding_reset_premise_front outstanding_reset.sby premise_front
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/outstanding_reset_premise_front_stale_load outstanding_reset.sby premise_front_stale_load
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/outstanding_reset_premise outstanding_reset.sby premise
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/outstanding_reset_premise_parked_entry outstanding_reset.sby premise_parked_entry

@@ -223,18 +223,98 @@ The two failing tasks are the same miters with the condition removed. In ``short
 arrive before its allocation. SymbiYosys reports each as passed only because it failed
 (``expect fail``). The make target stops on any other outcome.
 
+Premise of the proof for mutant 23
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot number travels in flops from dispatch to the merge buffer, and sits in a replay macro
+row while its group is parked. A core reset clears every valid flop on the way. The macro rows
+keep their contents, so a stale row can only return through a valid or ready replay entry, or
+through a request-queue or probe-FIFO record that names the entry. The harness
+``formal/outstanding_premise.sv`` calls a slot known when it has been allocated since the last
+reset edge, counting an allocation at the current edge, as the premise does, and checks each
+place below. Every check holds for all 64 slots, so the premise for slot 19 is one case.
+
+=================  ==========================================  ====================================
+Stage              Slot held in                                Checked
+=================  ==========================================  ====================================
+dispatch skid      ``head_slot``, and ``head_slot + 1`` when   entry count against ``slot_counter``
+                   both entries are valid                      and ``capture_valid``, the captured
+                                                               entry is the last, each slot known
+                                                               or being captured
+address lanes      ``a1_slot``, ``pass_slot``                  known while valid
+coalescer          ``pending_slot``, ``group_slot``            known while a lane is pending or
+                                                               ``group_valid``
+request queue      record bits 47:42, and the replay entry     known, and the entry's row holds a
+                                                               known slot
+probe FIFO         ``meta_q`` bits 5:0 and ``entry_q`` of the  as the request queue, and
+                   ``fifo_count`` entries from                 ``write_pointer``, ``meta_valid``
+                   ``read_pointer``                            agree with the count
+replay queue       low macro row bits 47:42                    every valid or ready entry's row
+                                                               holds a known slot
+replay read        low macro ``rdata``                         known, as is the row read
+extract, crossbar  ``ext_slot``, ``xbar_slot``                 known while valid
+=================  ==========================================  ====================================
+
+The harness flattens the whole unit and ties its taps to the nets. ``rst_n`` is free in every
+cycle, so resets of any length are covered. The configuration outputs of ``vlu_apb`` and
+``retire_done`` are free inputs, which covers every configuration and every retire timing,
+because the APB unit runs on ``pclk`` and retire only throttles dispatch through the count of
+loads in flight. The clock gates become clock enables on ``formal/icg_model.sv``, as in the other
+tasks, after the register arrays are mapped to flops, since ``vlu_agen`` keeps its lane offsets in
+an array on a gated clock. The script stops when a net other than an unused read branch of the
+request queue is left without a driver. Tying the taps with a plain ``connect -set`` also cut the
+nets that ``proc`` had made as aliases of a tap, which left the conditions of several checks
+free, so the taps are tied with ``-nounset``.
+
+``make prove-premise`` runs the four tasks below from ``formal/outstanding_reset.sby``, in its
+own target because ``premise`` alone takes 16 minutes. Their times add up to 19 minutes, each
+task on one core. The proof is split in two. ``premise_front`` proves the dispatch, address-lane
+and coalescer checks with nothing assumed. ``premise`` takes them as assumptions and proves the
+other checks and the premise itself. It also cuts the replay read index of each bank loose from
+the age matrix and the select, and lets it name any ready entry of its bank. Each assumption is sound only if it holds in every reachable
+state. The first is what ``premise_front`` proves. The second holds while each age matrix is a
+total order, and no task proves that (see below). Without it a bank with a ready entry and a
+cycle in its matrix would select nothing and replay row 0, whatever that row holds. Before the
+split, one induction over all the checks was stopped undecided after 8 minutes.
+
+============================  ====================  =========================================  ======
+Task                          Engine, depth         Result                                     Time
+============================  ====================  =========================================  ======
+``premise_front``             yices, induction, 1   pass                                       41 s
+``premise_front_stale_load``  yices, BMC, 12        fails at step 6 on the ``a1_slot`` check,  63 s
+                                                    as it must
+``premise``                   yices, induction, 1   pass for every slot, under the two         964 s
+                                                    assumptions
+``premise_parked_entry``      yices, BMC, 16        fails at step 10 on the replay-entry       79 s
+                                                    check, as it must
+============================  ====================  =========================================  ======
+
+In ``premise_front_stale_load`` a core reset leaves ``a1_valid`` of ``vlu_agen`` as it is. The
+trace transfers a load at step 3. At the edge where the core reset begins, A1 takes the load and
+dispatch registers its allocation. The next edge clears the allocation and leaves A1 valid, so at
+step 6 A1 holds slot 0, which is not known. In ``premise_parked_entry`` the reset leaves the
+replay valid bits as they are. The trace claims entry 0 of bank 0 for a group of slot 0 at the
+edge where the core reset begins, so at step 10 the entry is still valid over a macro row whose
+slot is not known.
+
 What is still open
 ~~~~~~~~~~~~~~~~~~
 
-The assumption of the proof for mutant 23 is not proved. The ``premise`` task of
-``formal/outstanding_reset.sby`` states it as an assertion on the whole unit, with the clock
-gates kept as latches (multiclock) and ``abc pdr``. Run as ``cd formal && sby -f
-outstanding_reset.sby premise``, it reached frame 16 and ended with ``DONE (TIMEOUT, rc=8)`` at
-its 25-minute limit, undecided, so it is left out of ``make prove-mutants``. A checker on a scratch copy
-of the RTL, not kept, tested the same rule for every slot over the twelve bench runs with seed
-1. It saw 14,690 groups reach the merge buffer, 247 of them in slot 19, and none before the
-allocation of its slot. Until the premise task passes, mutant 23 stays a survivor answered by a
-proof that rests on this assumption.
+The age matrices are not proved to be total orders, so the premise, and with it the proof for
+mutant 23, rests on that rule. Three harnesses on ``vlu_replay`` alone were run by hand and not
+kept. Yices did not decide a rank per entry that a claim moves to the youngest place in 24
+minutes, nor the transitivity of every triple of entries in each bank in 7. Given transitivity,
+it did not decide in 7 minutes that a tree naming the oldest ready entry agrees with the select,
+and ``abc pdr`` did not decide the transitivity in 10. The ``replay_order`` bench run checks the
+age order of every replay at full size, and that is the only evidence for the rule so far.
+
+The earlier ``premise`` task, one ``abc pdr`` run on the whole unit with the clock gates kept as
+latches, is replaced by the tasks above. Its harness had the same tap fault. Elaborated again
+from commit 97451d7, its ``if (core_reset_tap)`` that clears the allocation flag selects on a
+net with no driver, which SymbiYosys makes a free input, so its 25-minute run checked a model in
+which the flag could clear in any cycle. A checker on a scratch copy of the RTL, not kept, tested
+the premise for every slot over the twelve bench runs with seed 1. It saw 14,690 groups reach the
+merge buffer, 247 of them in slot 19, and none before the allocation of its slot.
 
 The proof for mutant 107 holds only for resets of at least 3 samples. The interface does not
 say what a glitch on ``rst_n`` that spans a single clock edge does, and such a glitch makes the
