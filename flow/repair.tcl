@@ -189,6 +189,40 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Nets cleared for a wire end on a worker edge over a pin: $edge_nets"
 
+# Clear the wires of every signal net that the detailed route left in violation, so that the
+# repair's route takes them anew rather than around the old shapes (r45 ended on one M3
+# spacing violation beside a grid via stack)
+set route_report $reports/8_route_drc.rpt
+if {![file exists $route_report]} {
+    error "no violation report of the detailed route, $route_report"
+}
+set stream [open $route_report]
+set violation_nets {}
+foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+        continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "$route_report names an unknown net $name"
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set violation_nets [$net getName] $net
+        }
+    }
+}
+close $stream
+foreach net [dict values $violation_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "Nets cleared for a violation left by the detailed route: [dict size $violation_nets]"
+
 # Count the cells that the repair added, resized or moved
 set touched 0
 foreach inst [[ord::get_db_block] getInsts] {

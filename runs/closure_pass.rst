@@ -387,3 +387,73 @@ Highest bin, M2 to M5 together                48.2            43.8
 The cut lowers the peak demand by 9% and moves the worst bin away from the macro's corner
 (x 40 to 50 um, y 80 to 90 um, to x 30 to 40 um). The pin-access layers M2 and M3 lose 12 to
 17% in the bins, and M7 a third.
+
+r44 reached the clock tree stage when the session ended, and its build folder was lost with
+the machine. The row cuts were merged into the flow as they stood (commit a1763e0), and r45
+rebuilt the whole flow from an empty build folder.
+
+Full pass with the row cuts (r45)
+---------------------------------
+
+Run r45 is ``make route`` at commit a1763e0 from an empty build folder, at 8 threads (14 for
+routing). CI ran on a clean clone beside synthesis and placement; after that the machine ran
+only this build and the formal proofs of runs/function_checks.rst, two processes at a time.
+
+==========  ==========  ==========
+Stage       r38 (r37)   r45
+==========  ==========  ==========
+1_synth     193 s       139 s
+2_floorplan 21 s        13 s
+3_pdn       116 s       72 s
+4_place     1,227 s     715 s
+5_scan      42 s        24 s
+6_cts       1,463 s     661 s
+7_groute    4,114 s     2,561 s
+8_route     stopped     see below
+==========  ==========  ==========
+
+r38's times were taken with other runs beside it, so only r45's stand for the flow alone.
+Placement gave r44's -2.2 ps. The clock tree stage ended at +2.5 ps setup and +3.6 ps hold,
+with the port registers of ``clk`` from -14.2 to +30.7 ps about the register mean. The
+global-route stage:
+
+=========================================  ==============  ==============
+Global-route stage                         r38             r45
+=========================================  ==============  ==============
+First setup repair (func, SS)              -246.8 to       -300.1 to
+                                           +50.2 ps        +48.6 ps
+Hold buffers, first pass                   1,057           2,518
+Last setup repair (func)                   +2.6 to         -4.1 to
+                                           +40.3 ps        +47.2 ps
+Hold buffers, last pass                    236             461
+Final setup (func) and hold                +0.4 ps,        +38.4 ps,
+                                           +14.6 ps        +11.9 ps
+Cells over capacity in the last route      0               0
+Cell area, utilization                     14,969 um2,     14,928 um2,
+                                           65%             65%
+=========================================  ==============  ==============
+
+The last hold repair now keeps the 50 ps setup margin, and the func slack stays at +38.4 ps
+where r38's fell to +0.4 ps. The hold buffers at the two stages, by ``scripts/hold_breakdown.tcl``
+(which now classes a buffer that reaches a scan enable pin; it stopped on one here):
+
+==============  ==============  ==================  =============
+Class           Clock tree      Added at global     In all
+                                route
+==============  ==============  ==================  =============
+scan            454             952                 1,406
+macro           5               80                  85
+input port      2,390           1,379               3,769
+functional      234             568                 802
+total           3,083           2,979               6,062
+==============  ==============  ==================  =============
+
+Of the input port buffers, 1,527 serve ``dsp_index`` and 1,314 ``l1_rsp_data``. The 6,062 are
+twice the 3,000 aimed at. At the fast corner the capture registers of these buses clock about
+30 to 37 ps after the register mean (``u_dispatch.entry_index[612]`` at +36.8 ps behind the
+gate of dispatch entry 0, ``u_extract.response_word[300]`` at +30.2 ps), while their inputs are
+constrained from 0 ps at the mean, so each bit needs about 30 ps of delay. Trial r46 (branch
+commit 5a5a734, not on main) aimed the 2,060 registers that only capture inputs 15 ps ahead of
+the mean in the clock tree stage's port register step. It moved 175 registers against r45's
+77 and inserted 3,080 hold buffers against 3,083, so the leaves within reach do not offer
+earlier arrivals, and it was stopped in its global-route stage.
