@@ -457,3 +457,79 @@ commit 5a5a734, not on main) aimed the 2,060 registers that only capture inputs 
 the mean in the clock tree stage's port register step. It moved 175 registers against r45's
 77 and inserted 3,080 hold buffers against 3,083, so the leaves within reach do not offer
 earlier arrivals, and it was stopped in its global-route stage.
+
+The detailed route (14 threads) finished with no violation and no antenna violation after 44
+iterations, in 153 minutes of routing and 158 minutes for the stage (9,486 s, 33.5 GB at its
+peak). The counts after each iteration, from the router's ``DRT-0199`` lines, against r38's:
+
+=========  ===========  ===========  ==========
+Iteration  r38          r45          r45 time
+=========  ===========  ===========  ==========
+0          51,427       50,907       23:25
+1          18,475       15,446       29:12
+2          17,088       14,824       21:12
+3          3,264        2,404        13:53
+4          1,602        1,120        3:46
+5          1,102        766          3:15
+6          714          644          2:29
+7          631          512          3:21
+8          487          447          3:41
+9          411 (r41)    308          4:14
+10         stopped      212          2:54
+11                      101          4:41
+14                      13
+22                      1
+43                      0
+=========  ===========  ===========  ==========
+
+The first four iterations took 88 minutes against 160 for r38's, which ran beside other
+runs, so the time saved is partly the machine's. The counts fell by 10 to 30% in every
+iteration to the ninth, and the tail went on: from the sixth iteration 96% of what was left lay
+in two bins at x 30 to 40 um, y 80 to 100 um (``scripts/drc_bins.py`` on the report after
+iteration 6), just west of the row cut under replay bank 0's low macro (x 37.8 to 45.8 um). The
+cut moved the knot about 8 um west rather than removing it. The nets named there are the
+bank's age-matrix and select nets and large repair buffers (22 BUFx16f and 9 BUFx24 among 60
+buffers in a 10 by 12 um box), at 60 to 65% cell utilization, so the crowding comes from the
+wires through the bank, not from cell density. The last violations, from the fourteenth
+iteration on, were M3 spacing between signal wires and the M2 to M5 via stacks of the grid's
+M5 strap at x 34.9 um, and the one left from iteration 22 to 42 cleared in the 43rd.
+
+The route took 2.1 times the 75 minutes aimed at. The post-route repair stage now also clears
+the wires of every signal net that a detailed route leaves in violation before its own route
+(commit 8ef83a7), so that a route stopped with a few violations can be finished there.
+
+Routed timing of r45 (``make build/vlu/8_route.spef``, 267 s), func mode at SS with the
+calibrated flow's extraction, against r24's sign-off figures of the first pass:
+
+==================================================  ==============  ==============
+Routed                                              r24 (sign-off)  r45 (flow)
+==================================================  ==============  ==============
+Setup WNS                                           -148.6 ps       -59.6 ps
+Setup endpoints failing                             518             120
+Setup TNS                                                           -2,986.9 ps
+Hold WNS (FF)                                       -9.0 ps         +6.9 ps
+Slew violations (SS)                                3,128           322
+==================================================  ==============  ==============
+
+By path class (``reports/8_route_path_groups.rpt``):
+
+.. code-block:: text
+
+     slack_ps endpoints  startpoint                                         endpoint
+        -59.6        42  core_reset_n                                       u_replay.g_bank[*].g_select[*].older_than[*]
+        -36.6         8  u_replay.g_bank[*].g_half[*].fill_copy_mshr[*]     u_replay.g_bank[*].u_sram_hi.u_macro/raddr_in[*]
+        -30.6        34  u_replay.g_bank[*].g_half[*].fill_copy_mshr[*]     u_replay.g_bank[*].ready[*]
+        -24.9         6  u_replay.g_bank[*].g_half[*].fill_copy_mshr[*]     replay_entry[*]
+        -24.3         4  u_replay.g_bank[*].g_half[*].fill_copy_mshr[*]     u_replay.g_bank[*].u_sram_lo.u_macro/raddr_in[*]
+        -16.9        13  u_replay.g_bank[*].g_half[*].fill_copy_mshr[*]     u_replay.g_bank[*].in_flight[*]
+        -13.9         5  core_reset_n                                       u_replay.g_bank[*].valid[*]
+         -5.6         1  u_probe.read_pointer[*]                            ext_lane_data[*]
+         -4.4         5  core_reset_n                                       u_replay.g_bank[*].in_flight[*]
+         -0.2         2  u_dispatch.read_select                             u_agen.a1_offset[*][*]
+
+The wakeup loop (compare into the replay read address, the ready bits, ``in_flight`` and
+``replay_entry``) misses by up to 36.6 ps, against the 30 ps of margin aimed at. The worst class
+is now the core reset's fan-out into the age matrices' 4,032 pair flops, which the global
+route's estimate had passed with its 50 ps margin. The age-matrix select (``ready`` into
+``older_than``) and the ``l1_req_ready`` paths of r21's list do not appear; the extract network
+and address generation miss by 5.6 and 0.2 ps.
