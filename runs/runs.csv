@@ -52,3 +52,5 @@ r41,70198c3,detailed route of r38's global route (repeats r38; stopped after ite
 r42,30654dc,global route of r38's clock tree database with region adjustments (stopped after the first route),4,,,,640,,,,closure_pass.rst
 r43,80f5972,placement with routability-driven global placement (trial),4,-0.0047,,,,,,,closure_pass.rst
 r44,e28556f,row cuts under the replay macros' pin edges to the clock tree stage (stopped by the session's end),4,-0.0022,,,,,,,closure_pass.rst
+r45,a1763e0,full flow from an empty build folder to detailed route with the row cuts; routed timing from the flow's extraction,4,-0.0596,-2.9869,0.0069,0,0,14928,,closure_pass.rst
+r46,5a5a734,clock tree with input capture registers aimed 15 ps ahead of the mean (trial; stopped in global route),4,0.0,,0.0036,,,,,closure_pass.rst
