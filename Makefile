@@ -300,11 +300,19 @@ prove-mutants:
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/outstanding_reset_merge outstanding_reset.sby merge
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/outstanding_reset_merge_early_group outstanding_reset.sby merge_early_group
 
-# Prove the premise of the mutant 23 proof on the whole unit, in its own target because the back
-# part alone takes about 16 minutes
+# Prove the age order and select of the replay banks, then the premise of the mutant 23 proof on
+# the whole unit, in its own target because it takes about 28 minutes
 .PHONY: prove-premise
 prove-premise:
 	@mkdir -p $(FORMAL_DIR)
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/age_order_order_bank0 age_order.sby order_bank0
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/age_order_order_bank1 age_order.sby order_bank1
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/age_order_order_stale_pair age_order.sby order_stale_pair
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/age_order_order_no_reset age_order.sby order_no_reset
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/age_order_select_bank0 age_order.sby select_bank0
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/age_order_select_bank1 age_order.sby select_bank1
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/age_order_select_one_sided age_order.sby select_one_sided
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/age_order_select_blind age_order.sby select_blind
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/outstanding_reset_premise_front outstanding_reset.sby premise_front
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/outstanding_reset_premise_front_stale_load outstanding_reset.sby premise_front_stale_load
 	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/outstanding_reset_premise outstanding_reset.sby premise

@@ -266,16 +266,17 @@ request queue is left without a driver. Tying the taps with a plain ``connect -s
 nets that ``proc`` had made as aliases of a tap, which left the conditions of several checks
 free, so the taps are tied with ``-nounset``.
 
-``make prove-premise`` runs the four tasks below from ``formal/outstanding_reset.sby``, in its
-own target because ``premise`` alone takes 16 minutes. Their times add up to 19 minutes, each
-task on one core. The proof is split in two. ``premise_front`` proves the dispatch, address-lane
-and coalescer checks with nothing assumed. ``premise`` takes them as assumptions and proves the
-other checks and the premise itself. It also cuts the replay read index of each bank loose from
-the age matrix and the select, and lets it name any ready entry of its bank. Each assumption is sound only if it holds in every reachable
-state. The first is what ``premise_front`` proves. The second holds while each age matrix is a
-total order, and no task proves that (see below). Without it a bank with a ready entry and a
-cycle in its matrix would select nothing and replay row 0, whatever that row holds. Before the
-split, one induction over all the checks was stopped undecided after 8 minutes.
+``make prove-premise`` runs the four tasks below from ``formal/outstanding_reset.sby``, after the
+age-order tasks of the next section, in its own target because ``premise`` alone takes 16
+minutes. The four took 19 minutes together, each task on one core. The proof is split in two.
+``premise_front`` proves the dispatch, address-lane and coalescer checks with nothing assumed.
+``premise`` takes them as assumptions and proves the other checks and the premise itself. It
+also cuts the replay read index of each bank loose from the age matrix and the select, and lets
+it name any ready entry of its bank. Each assumption is sound only if it holds in every
+reachable state. The first is what ``premise_front`` proves. The second is what the age-order
+tasks prove on the replay queue, as the next section shows. Without it a bank with a ready entry
+and a cycle in its matrix would select nothing and replay row 0, whatever that row holds. Before
+the split, one induction over all the checks was stopped undecided after 8 minutes.
 
 ============================  ====================  =========================================  ======
 Task                          Engine, depth         Result                                     Time
@@ -297,16 +298,107 @@ replay valid bits as they are. The trace claims entry 0 of bank 0 for a group of
 edge where the core reset begins, so at step 10 the entry is still valid over a macro row whose
 slot is not known.
 
+Age order of the replay banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each replay bank keeps one bit per pair of its 64 entries, ``older[pair_index(i, j)]`` for
+i < j. In the select of entry i, ``older_than[j]`` reads that bit as entry j older than entry i
+for j < i, and its negation for j > i. The relation is therefore irreflexive, antisymmetric and
+total by construction, and it is a strict total order when it is also transitive. A core reset
+writes 0, which orders the entries by index with entry 63 the oldest, and a claim of entry j
+sets every pair bit of j, which makes j the youngest. A pair bit changes only with its own value
+and the claims of its two entries, and the claim decode is one-hot within a bank.
+
+A strict relation that is total, antisymmetric and transitive on a finite set gives every
+non-empty subset exactly one minimal element, an element of the subset that no other element of
+it is older than. To find one, start from any element and move to an older element of the
+subset for as long as there is one. By transitivity each element met is older than every element
+met before it, so no element is met twice, since it would then be older than itself. The walk
+therefore ends at a minimal element within as many steps as the subset has elements. Two
+distinct minimal elements cannot exist, because totality makes one of them older than the other.
+``select[i] = ready_now[i] & ~|(ready_now & older_than)`` is set exactly for the ready entries
+that no ready entry is older than, which are the minimal elements of the ready set. While any
+entry is ready, ``select`` is one-hot, and ``bank_read_index``, the OR of the indices of the
+selected entries, names that ready entry. This is the rule that the ``premise`` task assumes.
+
+``formal/age_order.sby`` checks both steps on ``vlu_replay`` alone, one bank per task, with every
+input free in every cycle, ``scan_en`` included. The age clock gate stays in the model as a clock
+enable (``formalff -declockgate`` on ``formal/icg_model.sv``), so the matrix changes only at an
+edge that the gate passes. The matrix flops take no initial value.
+
+The ``order`` tasks pick three entries of the bank in index order, as constants that are free at
+the start and then held. In every cycle they check that no entry is older than itself and that
+each pair is ordered one way only, and from the first reset edge on that the three relations form
+no cycle in either direction. Any three entries that form a cycle can be named in index order, so
+the check covers every triple of the bank. The three relations at the next edge depend only on
+their own values and the claims of the three entries, so the check closes by induction of depth
+1 with no other lemma.
+
+The ``select`` tasks hold the matrix and the ready bits still, from any start value. The harness
+assumes no claim and no reset, so the gate keeps the matrix, and ``ready_now`` is cut loose from
+the entry flops and held at a free constant. For two distinct entries picked the same way, the
+harness checks that they are never selected together, which needs only antisymmetry. A scan in
+the harness then walks the entries in index order, one per cycle, and keeps a ready entry that
+no scanned ready entry is older than, as in the walk above. At each step it assumes that the
+scanned entry, the kept entry and any third entry form no cycle. The ``order`` tasks prove this
+for every triple in every reachable state, so the assumption admits every reachable matrix. Once
+every ready entry has been scanned, the harness checks that the RTL selects the kept entry and
+that the read address of the bank's low macro, the net that the ``premise`` task cuts, names a
+ready entry.
+
+Run f04 is ``make prove-premise``, with ``FORMAL_DIR`` outside the build folder, on the working
+tree with these files. Each task ran on one core. The whole target took 28 minutes, 8.4 of them
+in the tasks below. The four tasks of the previous section gave the same results as before, in
+50 s, 69 s, 980 s and 84 s.
+
+========================  ====================  ==========================================  ======
+Task                      Engine, depth         Result                                      Time
+========================  ====================  ==========================================  ======
+``order_bank0``           yices, induction, 1   pass                                        137 s
+``order_bank1``           yices, induction, 1   pass                                        111 s
+``order_stale_pair``      yices, BMC, 6         fails at step 3 on a cycle, as it must      91 s
+``order_no_reset``        yices, BMC, 4         fails at step 1 on a cycle, as it must      13 s
+``select_bank0``          yices, induction, 1   pass                                        61 s
+``select_bank1``          yices, induction, 1   pass                                        75 s
+``select_one_sided``      yices, BMC, 2         fails at step 0 on two selected entries,    8 s
+                                                as it must
+``select_blind``          yices, BMC, 4         fails at step 1 on the select of the kept   9 s
+                                                entry, as it must
+========================  ====================  ==========================================  ======
+
+In ``order_stale_pair`` a claim of entry 1 leaves its pair bit with entry 0 as it is. The trace
+picks entries 0, 1 and 22, resets at step 0 and claims entry 22 and then entry 1, so at step 3
+entry 1 is older than entry 0, entry 22 older than entry 1 and entry 0 older than entry 22. In
+``order_no_reset`` the enable of the age clock gate loses the core reset, so the reset leaves the
+matrix at its start value, and step 1 has a cycle. In ``select_one_sided`` the lower-index form of
+``older_than`` loses its negation, and entries 62 and 63, both ready, are both selected. In
+``select_blind`` the select ignores whether an older entry is ready. Entry 0 alone is ready, an
+entry that is not ready is older, and no entry is selected. With the assumption on the triples
+taken out of a scratch copy of the ``select`` harness, not kept, BMC fails at step 3 on a ready
+set with a cycle, so the ``select`` proof does rest on the order.
+
+The first version of the ``order`` harness read the three relations by a variable index into an
+8,192-bit tap of both banks, and took entries in any order. Its base case alone took 25 minutes
+and its induction step was stopped after 30. Picking each entry's row by an AND-OR of one-hot
+decodes brought the base case to 45 s, but the induction step was still open after 15 minutes.
+One bank per task and the entries in index order gave the times above.
+
 What is still open
 ~~~~~~~~~~~~~~~~~~
 
-The age matrices are not proved to be total orders, so the premise, and with it the proof for
-mutant 23, rests on that rule. Three harnesses on ``vlu_replay`` alone were run by hand and not
-kept. Yices did not decide a rank per entry that a claim moves to the youngest place in 24
-minutes, nor the transitivity of every triple of entries in each bank in 7. Given transitivity,
-it did not decide in 7 minutes that a tree naming the oldest ready entry agrees with the select,
-and ``abc pdr`` did not decide the transitivity in 10. The ``replay_order`` bench run checks the
-age order of every replay at full size, and that is the only evidence for the rule so far.
+The ``premise`` task and the age-order tasks are separate models, and the step that joins them is
+the argument above rather than one run. The ``order`` tasks cover ``vlu_replay`` under every
+input, which includes every input that the unit gives it, and the ``select`` tasks cover every
+ready vector and every matrix whose triples form no cycle. The read index of the RTL therefore
+names a ready entry in every reachable state of the unit, which is what ``premise`` assumes. The
+``order`` tasks hold from the first reset edge, and in the ``premise`` model the reset
+synchronizer starts at 0, so the unit's first edges are core reset edges. No run checks the whole
+unit with the age matrices kept in the model.
+
+The ``order`` tasks show that each matrix is a strict total order, not that it is the order of the
+claims. A gate that dropped a claim would leave a total order, only the wrong one, and no task
+above fails on it. The ``replay_order`` bench run checks the age order of every replay at full
+size, and that is the evidence for the order itself.
 
 The earlier ``premise`` task, one ``abc pdr`` run on the whole unit with the clock gates kept as
 latches, is replaced by the tasks above. Its harness had the same tap fault. Elaborated again

@@ -88,7 +88,7 @@ sign-off run has judged them yet.
 | Setup at SS | repairs at global route keep 50 ps of margin, slew margin 15% | r31's first global-route repair took the worst slack from -221.5 to +48.6 ps, 2 endpoints short of the margin | r31, runs/closure_pass.rst |
 | Probe queue | a 16 by 12 µm placement region beside the L1 request pins for `u_probe.queue_*` | placement met at +1.5 ps (r31) against -42.0 ps without it (r26), and the clock tree stage at -3.1 ps against -80.9 ps | r31, runs/closure_pass.rst |
 | Post-route repair | new cells padded by a site, `pin_access` before the route, neighbours' nets no longer cleared; nets with a wire end on a router worker's edge over one of their pins cleared before the route | r33 stopped on DRT-1231 at the same SE pin as r22 and r23. A route of r20 with nothing changed stopped there too (r39): a wire end on the worker edge over the pin's M2 rail. With the 175 such nets cleared the route passed the point (r40) | r39, r40, runs/closure_pass.rst |
-| Function | snapshot fix, orphan rules settled in doc/interface.rst, tests for mutants 95 and 109; shortest legal resets on a captured load in the core_reset run; `make prove-mutants` | mutant run f03: 29 of 30 and 19 of 20. Mutant 107 is proved unobservable for legal resets; mutant 23 is proved unobservable under one assumption whose own proof stopped undecided | runs/function_checks.rst |
+| Function | snapshot fix, orphan rules settled in doc/interface.rst, tests for mutants 95 and 109; shortest legal resets on a captured load in the core_reset run; `make prove-mutants` and `make prove-premise` | mutant run f03: 29 of 30 and 19 of 20. Mutant 107 is proved unobservable for legal resets. Mutant 23 is proved unobservable given its premise, which `make prove-premise` proves on the whole unit given that each replay bank reads a ready entry, and that rule, with the age matrices' total order, on the replay queue alone (f04) | runs/function_checks.rst |
 | Kit update | `make kit-update` and its check | 168 banned cells; the frozen netlist holds 4,360 banned instances, 4,270 of them OAI22x1 | doc/specification.rst |
 | Kit-update ECO | `make eco` (swap, extract with the updated rules, repair, route), signoff/vlu_eco.toml, `make check-banned` and `make check-macros` | trial on r20: -183.4 ps at the new capacitance before the ECO, 4,360 cells swapped, -28.1 ps after the first repair round; no detailed route yet | r35, r36, runs/eco_trial.rst |
 | Hand-off views | `make views` and `make check-views` | LEF, Liberty at SS, TT and FF, SDC per mode, netlist and SPEF written from r20 and held to the RTL ports | doc/integration.rst |
@@ -127,9 +127,12 @@ Open:
 - Static IR drop on a routed database of the new grid, and the new grid's cost in M7 tracks
   (26.6% against 6.8%). Sign-off adds the specification's 1.5 mW to each macro's own Liberty
   power, which makes 72 of the block's 102 mW.
-- Mutants 23 and 107 survive. The proof for mutant 23 rests on an assumption (no group of a
-  slot before its allocation) whose own proof stopped undecided after 25 minutes, and the one
-  for mutant 107 on resets of at least 3 cycles.
+- Mutants 23 and 107 survive. Each step of the proof for mutant 23 now has its own proof: the
+  merge miter given the premise, the premise on the whole unit given that each replay bank
+  reads a ready entry, and that rule with the age order on the replay queue alone
+  (`make prove-premise`). The steps are separate models, joined by argument in
+  runs/function_checks.rst rather than in one run. The proof for mutant 107 holds for resets of
+  at least 3 cycles.
 - Global-route slack correlation: the estimate reads the worst 100 endpoints 60 to 67 ps
   better than the extraction, against about 15 ps aimed at, after three attempts
   (runs/rc_calibration.rst). The 50 ps setup margin at global route stands in for it.
