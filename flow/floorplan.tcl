@@ -9,22 +9,20 @@ setup_design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the core from the synthesized area of cells and macros
+# Measure the synthesized area of cells and macros against the frozen core
 set synth_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set core_area [expr {$synth_area / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_margin}]
 set die_y1 [expr {$core_y1 + $core_margin}]
-puts [format "Synthesized area %.1f um2, core %.3f by %.3f um" $synth_area $core_width $core_height]
+puts [format "Synthesized area %.1f um2, core %.3f by %.3f um, %.1f%% utilization" $synth_area $core_width $core_height \
+    [expr {100.0 * $synth_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_x1 $die_y1] \

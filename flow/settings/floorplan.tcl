@@ -1,8 +1,12 @@
 # Floorplan settings
 
-# Outline
+# Outline. The core was sized at RTL freeze (commit c67aa01) for 52% starting utilization at
+# an aspect of 1.6, and is held at that size since, because the locked limits hold the die
+# to it. Later netlists only report their utilization against it.
 set core_utilization 0.52
 set core_aspect 1.6
+set core_width 191.808
+set core_height 119.880
 set core_margin 2.16
 set row_height 0.27
 set site_width 0.054
