@@ -11,49 +11,58 @@ register file on its own clock holds the enables, watermarks, status and counter
 The block is one flat level, `vlu`, built on ASAP7 at 800 MHz with 12 `fakeregfile_64x64`
 macros, by the project's own Yosys and OpenROAD scripts.
 
-![Routed layout of run r20, cells coloured by unit](runs/layout_r20.png)
+![Routed layout of run r45, cells coloured by unit](runs/layout_r45.png)
 
-The picture is the routed design of run r20 (runs/first_full_pass.rst, commit 28f8723),
-drawn from its final database by `make routed-picture`: cells coloured by top-level unit,
-macros labelled by unit and bank, clock tree and repair buffers in grey tones. Cells whose
-names lost their hierarchy in synthesis take the unit of most of their neighbours in the
-netlist, so the boundaries between units are approximate.
+The picture is the routed design of run r45 (runs/closure_pass.rst, commit a1763e0), drawn
+from its final database by `make routed-picture`: cells coloured by top-level unit, macros
+labelled by unit and bank, clock tree and repair buffers in grey tones. The white notches
+under the replay macros are the rows cut where their pins escape. Cells whose names lost
+their hierarchy in synthesis take the unit of most of their neighbours in the netlist, so the
+boundaries between units are approximate.
 
 ## Status
 
-The first full pass has run: the design was routed without violations, streamed to GDS and
-judged by a full `signoff run` (run r24, runs/first_full_pass.rst). Its verdict was
-**SIGNOFF FAIL**: setup, hold, slew, clock slew and IR drop miss. The design is **not signed
-off**. signoff/pending lists every failing item with its figure; the clock slew rows were
-added after the run, which is why it read FAIL and not OPEN. The run judged the routed
-database before its post-route repair (`make final gds FINAL_FROM=8_route`), since the
-repair's route had not finished.
+The closure pass has been routed and judged once. Run r45 rebuilt the flow from an empty build
+folder at commit a1763e0 and routed it without violations, and run r47 judged its final
+database, taken from the detailed route before the post-route repair (`make final gds
+FINAL_FROM=8_route`), with a full `signoff run --record`. The verdict was **SIGNOFF FAIL**:
+setup and slew miss, and the die came out 13 um2 over the locked outline. The remaining items
+that failed were pending rows of the first pass under which nothing fails any more (hold,
+clock slew and IR drop), and those rows have been removed. The design is **not signed off**.
+signoff/pending lists each miss with its figure. The post-route repair of r45 (run r48) was
+still routing when this was written.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained hit throughput | 1 group a cycle | 1.000 group a cycle | bench `+test=workload`, f01, c67aa01 |
+| Sustained hit throughput | 1 group a cycle | 1.000 group a cycle | bench in r47, a1763e0 |
 | Cache latency at full rate | up to 7 cycles | one request a cycle at latency 7 | bench `+test=long_latency`, f01, c67aa01 |
 | Fill notice to replayed request | at most 5 cycles | 3 cycles, 4 with the park bypass | bench `+test=fill_same_cycle`, f01, c67aa01 |
 | Size at first synthesis | about 50,000 cells | 59,484 logic cells at LANES = 4 | r01, 8ff67a8 |
-| Setup at SS, routed | met | **-148.6 ps**, 518 endpoints | r24, 88a0fc0 |
-| Hold at FF, routed | met | **-9.0 ps**, 9 endpoints | r24, 88a0fc0 |
-| Slew | 320 ps | **3,128 pins over** at SS, up to 460 ps | r24, 88a0fc0 |
-| Clock slew at TT | at most 60 ps | **75.0 ps** at 5 of 14,042 clock pins | r24, 88a0fc0 |
-| Port registers about the mean arrival | 62.5 ps (5%) | 61.2 ps at SS | r24, 88a0fc0 |
-| Power on the workload | no limit | 102.08 mW | r24, 88a0fc0 |
-| Static IR drop | at most 2.5% per rail | **3.78%** on VDD, 3.62% on VSS | r24, 88a0fc0 |
-| Detailed route | no violation | 0 violations, 0 antenna violations | r20, 28f8723 |
-| SLVT share | at most 28% of cells | 4.22% (`make check-vt`) | r24, 88a0fc0 |
-| No unknown control output after reset (Icarus) | none | none (`make check-reset-x`) | 99aba0c |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | f02, 0e92ff3 |
-| Coverage | 90% of lines and branches | 100%, nothing uncovered | r24, 88a0fc0 |
+| Setup at SS, routed | met | **-59.6 ps**, 120 endpoints | r47, a1763e0 |
+| Hold at FF and TT, routed | met | +6.7 ps at FF, +18.6 ps at TT | r47, a1763e0 |
+| Slew | 320 ps | **208 pins over** at SS, up to 413 ps | r47, a1763e0 |
+| Clock slew at TT | at most 60 ps | 50.5 ps | r47, a1763e0 |
+| Port registers about the mean arrival | 62.5 ps (5%) | 40.7 ps at SS | r47, a1763e0 |
+| Power on the workload | no limit | 102.89 mW | r47, a1763e0 |
+| Static IR drop | at most 2.5% per rail | 0.78% on VDD, 0.75% on VSS | r47, a1763e0 |
+| Detailed route | no violation | 0 violations, 0 antenna violations | r45, a1763e0 |
+| Die area (locked goal) | 24,350 to 24,360 um2 | **24,373 um2** | r47, a1763e0 |
+| SLVT share | at most 28% of cells | 4.96% (`make check-vt`) | r47, a1763e0 |
+| No unknown control output after reset (Icarus) | none | none (`make check-reset-x`) | r47, a1763e0 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r47, a1763e0 |
+| Coverage | 90% of lines and branches | 100%, nothing uncovered | r47, a1763e0 |
 | Replay protocol (Murphi) | no error or deadlock | both models pass, both faulty variants fail | `make model`, df77783 |
 
-Passed in r24: lock, placement, size, structure, grid, macros, design, crossings, equiv, lvs,
-parasitics, corners, coverage, power, bench, routing, rtl, gatesim, drc (on 52 of 260
-windows), mutants, exceptions, constrained, sdc and goals. The project's own checks (scan
-shift on the final netlist, reset in four states, SLVT share, floorplan) pass on the same
-database.
+Passed in r47: lock, placement, size, structure, grid, design, macros, crossings, equiv, lvs,
+coverage, bench, power, parasitics, corners, rtl, routing, gatesim, drc (on 52 of 260
+windows), exceptions, constrained, sdc and mutants. The project's own checks (scan shift on
+the final netlist, reset in four states, SLVT share, floorplan) pass on the same database.
+The die grew because the floorplan sized the core from each netlist's area, and the netlist
+after the snapshot fix is 0.1% larger than the frozen one. The flow now holds the core at its
+frozen size (commit b37bee2), which no run has yet built.
+
+The first full pass (r24, commit 88a0fc0, runs/first_full_pass.rst) had missed setup by
+148.6 ps, hold by 9.0 ps, slew on 3,128 pins, clock slew at 75.0 ps and IR drop at 3.78%.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -73,9 +82,8 @@ as a known defect.
 
 ## Closure work since the first full pass
 
-The figures in the table above are those of the last full sign-off run, r24, on the first
-full pass. The closure work since then has these results so far, each on a run of its own; no
-sign-off run has judged them yet.
+The closure work since the first full pass has these results, each first on a run of its own.
+r45 and r47 above are the first routed build and sign-off run with all of them.
 
 | Class | Change | Result | Run, record |
 |---|---|---|---|
@@ -94,48 +102,52 @@ sign-off run has judged them yet.
 | Hand-off views | `make views` and `make check-views` | LEF, Liberty at SS, TT and FF, SDC per mode, netlist and SPEF written from r20 and held to the RTL ports | doc/integration.rst |
 
 Runs r26 and r31 rebuilt the flow with the changes above and stopped before a detailed route.
-Run r37 rebuilt it from an empty build folder (commit 52e0617), and r38 redid its global-route
-stage with the incremental second route (commit 70198c3): setup +0.4 ps in func at SS and hold
-+14.6 ps on global-route parasitics, no cell over capacity, 65% of the core, in 69 minutes
-(runs/closure_pass.rst). Its detailed route had not finished when this was written, so no
-routed or signed-off figure of the closure changes exists yet.
+r37 and r38 rebuilt it from an empty build folder and reached +0.4 ps at global route, but
+r38's detailed route was stopped after 3.5 hours with 487 violations left, most of them in one
+column under the pin edge of replay bank 0's low macro. r45 added rows cut under each replay
+macro's pin edge and kept the setup margin in the last hold repair at global route
+(runs/closure_pass.rst):
+
+| Stage of r45 | Result |
+|---|---|
+| Placement, clock tree | -2.2 ps and +2.5 ps setup; port registers of `clk` -14.2 to +30.7 ps about the mean |
+| Global route | +38.4 ps setup, +11.9 ps hold, no cell over capacity, 65% of the core, 43 minutes |
+| Detailed route | 0 violations after 44 iterations, 153 minutes at 14 threads (50,907 after the first) |
+| Routed, flow extraction | -59.6 ps setup (120 endpoints), +6.9 ps hold, 322 slew pins; equal to sign-off's setup figure |
+| Whole flow to the routed database | 3 hours 48 minutes (13,671 s) |
 
 Open:
 
-- Setup at SS: r24 missed by 148.6 ps on the wakeup loop, the ready update, the age-matrix
-  select and the extract network. The calibrated flow still estimates the worst paths 55 to
-  113 ps better than the extraction shows, because they run through the dense replay band; the
-  global-route margin stands in for that until the routed result of r26 is read. The capture
-  registers of `l1_req_ready` missed by 80.9 ps after the clock tree stage of r26.
-- The post-route repair (`make repair`) has not run through. On r20 it added 1,081 repair
-  and 3,050 hold buffers (r32). Its route stopped on DRT-1231 in r22, r23 and r33, and a route
-  of r20 with nothing changed stopped at the same pin (r39), so the cause lies in routing over
-  an existing route, not in the repair. The stage now clears the nets that end a wire on a
-  router worker's edge over one of their pins; with that, the unchanged route of r20 passed
-  the point (r40), but the repair stage itself has not yet routed with it.
-- No detailed route of the closure changes has finished: the routed setup of the wakeup loop
-  and the select, hold, slew and clock slew are unmeasured. r38's detailed route (14 threads)
-  left 51,427 violations after its first iteration (44 minutes) and 487 after its ninth, about
-  3.5 hours in, when it was stopped; its exact repeat r41 reached 411 after the tenth. From the fourth iteration on, most of what was left lay in
-  one column under the pin edge of replay bank 0's lower macro, where long nets through the
-  bank's age matrix meet the macro's pin wires (runs/closure_pass.rst). Region adjustments at
-  global route (r42) and routability-driven placement (r43) did not lower that demand; rows
-  cut under the south end of each replay macro's pin edge (r44) lowered the peak guide area
-  there by 9% at placement, and are now in the flow, but have not yet been routed.
-- Port registers of `clk` spread 61.2 ps from the mean (r24) against the 45 ps aimed at; the
-  leaf repair brings the late end only to +45 ps at the clock tree stage.
-- Static IR drop on a routed database of the new grid, and the new grid's cost in M7 tracks
-  (26.6% against 6.8%). Sign-off adds the specification's 1.5 mW to each macro's own Liberty
-  power, which makes 72 of the block's 102 mW.
+- Setup at SS: -59.6 ps on r45's route. The worst class is the core reset's fan-out into the
+  replay age matrices' 4,032 pair flops, then the wakeup loop, which misses by 36.6 ps into
+  the replay read address against the 30 ps of margin aimed at. The post-route repair's first
+  pass on the same extraction reached +20.2 ps in the flow (r48); its routed result is not yet
+  judged.
+- Slew: 208 pins over 320 ps at SS on r45's route, up to 413 ps, before the post-route repair.
+- Die area: 24,373 um2 on r45 against the locked 24,350 to 24,360 um2. The flow now holds the
+  frozen core (b37bee2); no build has used it yet, so the whole flow must run again.
+- Detailed routing took 153 minutes, twice the 75 minutes aimed at. The row cuts moved the
+  knot of violations about 8 um west rather than removing it: the wires of the age matrix and
+  select of replay bank 0 and the macro's pin wires meet south-west of the macro.
+- Hold buffers: 6,062 on r45 (3,083 at the clock tree, 2,979 at global route), against fewer
+  than 3,000 aimed at. 3,769 serve input ports, most of them `dsp_index` and `l1_rsp_data`,
+  whose capture registers clock about 30 ps after the register mean at the fast corner while
+  their inputs are constrained from 0 ps at the mean. Aiming those registers ahead of the mean
+  in the clock tree stage (trial r46) did not lower the count.
+- The post-route repair (`make repair`) passed pin access and was routing in r48 when this was
+  written; no repair stage has yet routed through.
 - Mutants 23 and 107 survive. Each step of the proof for mutant 23 now has its own proof: the
   merge miter given the premise, the premise on the whole unit given that each replay bank
   reads a ready entry, and that rule with the age order on the replay queue alone
   (`make prove-premise`). The steps are separate models, joined by argument in
   runs/function_checks.rst rather than in one run. The proof for mutant 107 holds for resets of
   at least 3 cycles.
-- Global-route slack correlation: the estimate reads the worst 100 endpoints 60 to 67 ps
+- Global-route slack correlation: the estimate read the worst 100 endpoints 60 to 67 ps
   better than the extraction, against about 15 ps aimed at, after three attempts
-  (runs/rc_calibration.rst). The 50 ps setup margin at global route stands in for it.
+  (runs/rc_calibration.rst). The 50 ps setup margin at global route stands in for it; on r45
+  the worst endpoint moved from +38.4 ps at global route to -59.6 ps routed.
+- Sign-off adds the specification's 1.5 mW to each macro's own Liberty power, which makes 72 of
+  the block's 102 mW.
 - The kit-update ECO (`vlu_eco`) has not run under make or been routed, and release 1.0 is not
   made.
 - The known weaknesses listed in doc/specification.rst.
@@ -179,6 +191,7 @@ timing-driven global placement.
 | `make bench` | `signoff run signoff/vlu.toml --only lock,design,bench` |
 | `make model` | the Murphi models of the replay protocol (outside CI, about 5 minutes) |
 | `make prove-mutants` | the SymbiYosys proofs that mutants 23 and 107 cannot reach a port, each with a variant that must fail (outside CI, about 11 minutes) |
+| `make prove-premise` | the proofs of the premise of mutant 23's proof and of the replay age order, each with variants that must fail (outside CI, about 28 minutes) |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases in tests/cases/ from model/vlu_ref.py |
 
 Icarus Verilog (`iverilog`) and KLayout are needed for `make check-reset-x` and `make gds`.
