@@ -533,3 +533,38 @@ is now the core reset's fan-out into the age matrices' 4,032 pair flops, which t
 route's estimate had passed with its 50 ps margin. The age-matrix select (``ready`` into
 ``older_than``) and the ``l1_req_ready`` paths of r21's list do not appear; the extract network
 and address generation miss by 5.6 and 0.2 ps.
+
+Sign-off of r45's route (r47)
+-----------------------------
+
+Run r47 is ``signoff run signoff/vlu.toml -j 4 --record`` on r45's final database, taken from
+the detailed route as it stands (``make final gds FINAL_FROM=8_route``), at commit a1763e0's
+flow, while the post-route repair (r48) ran beside it. It took 44 minutes.
+
+.. code-block:: text
+
+   FAIL  slack        35 of 40 items passed, 1064 s
+           fail setup/func/SS: -0.059576 ns (at least 0), core_reset_n$_DFF_P_/QN to u_replay.g_bank[1].g_select[50].older_than[18]$_SDFF_PN0_/D; 120 of 29498 endpoints miss, by 2.987 ns in all
+   OPEN  electrical   7 of 13 items passed, 1056 s
+           fail slew/func/SS: 208 pins over; worst wire5632/A 0.4133 ns (at most 0.32), _093959_/A 0.4132 ns (at most 0.32)
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2/max: 24373 (at most 24360)
+   SIGNOFF FAIL vlu (not signed off): 23 passed; failed: ir, slack, clocks, goals; open: electrical
+
+The other failures were the pending rows of hold (four), IR drop and clock slew, under which
+nothing failed: hold +6.7 ps at FF and +18.6 ps at TT, static IR drop 0.78% on VDD and 0.75% on
+VSS (from 3.78% and 3.62% in r24), clock slew 50.5 ps at TT, and the port registers of ``clk``
+40.7 ps from the mean at SS. Those rows are removed. Sign-off's setup figure equals the flow's
+own extraction of the same route to the femtosecond, so the calibrated extraction of the flow
+can stand for sign-off's at the repair stage.
+
+The die came out 24,373 um2 against the locked goal of at most 24,360 um2. The floorplan stage
+sized the core from the synthesized area at 52% utilization, and the netlist after the
+snapshot fix (44889d0, 11,963.2 um2) is 0.1% larger than the one the outline was frozen on, so
+the core grew by two sites (191.920 um against 191.808 um). The stage now takes the frozen core
+of 191.808 by 119.880 um from its settings and reports the utilization against it (52.0% on
+this netlist), commit b37bee2. No build has used it yet.
+
+The project's own checks on the same database: the floorplan check, the scan shift through all
+17 chains of the final netlist, the four-state reset simulation and the SLVT share (4.96%)
+pass.
