@@ -33,9 +33,10 @@ GROUTE_INPUTS := $(BUILD)/6_cts.odb $(PLATFORM) $(SDC) flow/settings/route.tcl f
 DROUTE_INPUTS := $(BUILD)/7_groute.odb $(PLATFORM) flow/settings/route.tcl flow/droute.tcl
 EXTRACT_INPUTS := $(PLATFORM) $(SDC) flow/settings/route.tcl flow/extract.tcl flow/reports.tcl
 REPAIR_INPUTS := $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(PLATFORM) $(SDC) flow/settings/route.tcl flow/repair.tcl
-# The final views come from the post-route repair. FINAL_FROM=8_route takes them from the
-# detailed route as it stands.
-FINAL_FROM ?= 8_repair
+# The final views come from the detailed route as it stands. The post-route repair's route
+# over the existing one left r45's routed setup at -166.1 ps against -59.6 ps and hold at
+# -34.6 ps (r48), so FINAL_FROM=8_repair takes it only by choice.
+FINAL_FROM ?= 8_route
 FINAL_INPUTS := $(BUILD)/$(FINAL_FROM).odb $(PLATFORM) flow/settings/route.tcl flow/final.tcl
 
 .PHONY: flow synth floorplan pdn place scan cts groute route repair final gds signoff check-floorplan check-scan picture routed-picture model bench ci clean FORCE

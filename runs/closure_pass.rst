@@ -568,3 +568,66 @@ this netlist), commit b37bee2. No build has used it yet.
 The project's own checks on the same database: the floorplan check, the scan shift through all
 17 chains of the final netlist, the four-state reset simulation and the SLVT share (4.96%)
 pass.
+
+Post-route repair of r45 (r48)
+------------------------------
+
+Run r48 is ``make build/vlu/8_repair.odb`` on r45's route and its extraction, at 8 threads,
+beside r47. It repaired on the routed parasitics at SS, TT and FF:
+
+=======================================  =========================
+Post-route repair, before its route      r48
+=======================================  =========================
+Setup before (func, SS)                  -59.6 ps, 120 endpoints
+Slew pins over, all corners              322
+repair_design                            188 buffers, 2 resized
+Slew pins left (with the 15% margin)     226
+Setup after repair_timing                +20.2 ps (margin 20 ps)
+Hold buffers (12 ps margin, FF and TT)   50
+Cells new, resized or moved              354
+Nets cleared: changed, worker edge,      868, 134, 0
+violation
+=======================================  =========================
+
+Pin access passed before the route (990 s into the stage), so no pin was left without an
+access point. The route over the existing one then behaved as r40's had: its first iteration
+visited the whole die and reported 15,454 violations after 24 minutes, at 32 GB. The next
+iterations left 1,991, 1,465, 251, 162, 132, 72, 33 and 33, and the tenth none. The stage
+finished with no violation, no antenna violation and no ``DRT-1231`` in 6,504 s (108 minutes,
+91 of them routing, 36.4 GB at its peak). This is the first repair stage to route through, but
+it costs about as much routing as the first route did. The slew repair left 226 of its 322 pins.
+The worst pin at sign-off is the input of ``wire5632``, a buffer that repair_design put on a
+long net earlier in the flow; the pins left were not read one by one.
+
+The repaired database was then extracted on its own (``EXTRACT_STAGE=8_repair openroad
+flow/extract.tcl``, 239 s), and its routed timing is far worse than the route's before repair:
+
+==================================  ==============  ==============
+Routed, flow extraction             r45 route       r48 repaired
+==================================  ==============  ==============
+Setup WNS (func, SS)                -59.6 ps        -166.1 ps
+Setup endpoints failing             120             215
+Setup TNS                           -2,986.9 ps     -10,120.3 ps
+Hold WNS                            +6.9 ps         -34.6 ps
+Hold endpoints failing              0               179
+Slew violations                     322             224
+==================================  ==============  ==============
+
+.. code-block:: text
+
+     slack_ps endpoints  startpoint                                         endpoint
+       -166.1        12  u_replay.g_bank[*].g_half[*].fill_copy_mshr[*]     u_replay.g_bank[*].u_sram_hi.u_macro/raddr_in[*]
+       -161.2         6  u_replay.g_bank[*].g_half[*].fill_copy_mshr[*]     replay_entry[*]
+       -155.0        60  u_replay.g_bank[*].g_half[*].fill_copy_mshr[*]     u_replay.g_bank[*].ready[*]
+       -129.6        58  core_reset_n                                       u_replay.g_bank[*].g_select[*].older_than[*]
+        -64.5         4  u_probe.read_pointer[*]                            u_replay.g_bank[*].mshr[*][*]
+
+The repair's own estimate on the route's parasitics had reached +20.2 ps, so the loss comes
+from the new route of the 1,002 cleared nets, not from the repair's choices. The paths were not
+read further before this record was written. Two causes are likely and unchecked: the compare
+nets of the wakeup loop (each ``fill_copy_mshr`` bit drives 128 compares) were resized or
+swapped, cleared and routed again around the finished routes of the replay band, and the
+worker-edge clearing also takes clock nets, whose new routes would move the clock arrivals
+and explain the hold misses. Until that is read and fixed, the final views come from the
+detailed route (``FINAL_FROM`` now defaults to ``8_route``), and ``make repair`` stays
+available by choice.

@@ -55,3 +55,4 @@ r44,e28556f,row cuts under the replay macros' pin edges to the clock tree stage 
 r45,a1763e0,full flow from an empty build folder to detailed route with the row cuts; routed timing from the flow's extraction,4,-0.0596,-2.9869,0.0069,0,0,14928,,closure_pass.rst
 r46,5a5a734,clock tree with input capture registers aimed 15 ps ahead of the mean (trial; stopped in global route),4,0.0,,0.0036,,,,,closure_pass.rst
 r47,a1763e0,signoff run --record on r45's final database taken from the detailed route,4,-0.0596,-2.987,0.0067,,0,14928,,closure_pass.rst
+r48,8ef83a7,post-route repair of r45's route (routed through; routed timing from the flow's extraction),4,-0.1661,-10.1203,-0.0346,,0,14958,,closure_pass.rst

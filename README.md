@@ -29,8 +29,10 @@ FINAL_FROM=8_route`), with a full `signoff run --record`. The verdict was **SIGN
 setup and slew miss, and the die came out 13 um2 over the locked outline. The remaining items
 that failed were pending rows of the first pass under which nothing fails any more (hold,
 clock slew and IR drop), and those rows have been removed. The design is **not signed off**.
-signoff/pending lists each miss with its figure. The post-route repair of r45 (run r48) was
-still routing when this was written.
+signoff/pending lists each miss with its figure. The post-route repair of r45 (run r48) then
+routed through without violations, the first repair stage to do so, but its new route left
+setup at -166.1 ps and hold at -34.6 ps in the flow's extraction, so the final views now come
+from the detailed route by default.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -121,8 +123,8 @@ Open:
 - Setup at SS: -59.6 ps on r45's route. The worst class is the core reset's fan-out into the
   replay age matrices' 4,032 pair flops, then the wakeup loop, which misses by 36.6 ps into
   the replay read address against the 30 ps of margin aimed at. The post-route repair's first
-  pass on the same extraction reached +20.2 ps in the flow (r48); its routed result is not yet
-  judged.
+  pass on the same extraction reached +20.2 ps in the flow, but its routed result read
+  -166.1 ps (r48).
 - Slew: 208 pins over 320 ps at SS on r45's route, up to 413 ps, before the post-route repair.
 - Die area: 24,373 um2 on r45 against the locked 24,350 to 24,360 um2. The flow now holds the
   frozen core (b37bee2); no build has used it yet, so the whole flow must run again.
@@ -134,8 +136,10 @@ Open:
   whose capture registers clock about 30 ps after the register mean at the fast corner while
   their inputs are constrained from 0 ps at the mean. Aiming those registers ahead of the mean
   in the clock tree stage (trial r46) did not lower the count.
-- The post-route repair (`make repair`) passed pin access and was routing in r48 when this was
-  written; no repair stage has yet routed through.
+- The post-route repair (`make repair`) routed through on r45 (r48, 108 minutes, no
+  violation), but its route of the 1,002 cleared nets made routed setup worse (-59.6 to
+  -166.1 ps, wakeup loop) and hold fail (-34.6 ps, 179 endpoints). The cause is not yet read.
+  `make final` now takes the detailed route unless `FINAL_FROM=8_repair` is given.
 - Mutants 23 and 107 survive. Each step of the proof for mutant 23 now has its own proof: the
   merge miter given the premise, the premise on the whole unit given that each replay bank
   reads a ready entry, and that rule with the age order on the replay queue alone
@@ -175,7 +179,7 @@ timing-driven global placement.
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make repair`, `make final`, `make gds` | one flow stage each, with a database in build/vlu/; a stage is redone when the content of its inputs changes |
 | `make rc-calibration` | fits flow/settings/layer_rc.csv to the extraction of a build folder's detailed route |
 | `make repair` | extracts the routed database (8_route.spef), repairs it on that SPEF at SS, TT and FF, and routes again the changed nets and the nets that end a wire on a router worker's edge over one of their pins (8_repair.odb) |
-| `make final` | the final database, DEF, netlist and SPEF, from the post-route repair; `FINAL_FROM=8_route` takes them from the detailed route as it stands |
+| `make final` | the final database, DEF, netlist and SPEF, from the detailed route as it stands; `FINAL_FROM=8_repair` takes them from the post-route repair |
 | `make signoff` | rebuilds everything to the GDS, runs `signoff run signoff/vlu.toml --record` and the project's own checks, then builds the kit-update ECO and runs `signoff run signoff/vlu_eco.toml --record` and the ECO's checks (hours, outside CI) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-scan` | shifts a pattern through every chain of the stitched netlist |
