@@ -1,11 +1,11 @@
-# Placement guides
+# Placement guides: each guide's instance patterns (a list) go into one region and group
 
 # Keep the probe unit's request queue beside the L1 request pins. Left to the placer, its 213
 # record flops spread over the whole die in run r26, and the queue advance from l1_req_ready
 # crossed the die twice. The placer keeps other cells out of a region, so each box is small.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach {name pattern box} $placement_guides {
+foreach {name patterns box} $placement_guides {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     lassign $box x0 y0 x1 y1
@@ -14,9 +14,12 @@ foreach {name pattern box} $placement_guides {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr members
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
         }
     }
     if {$members == 0} {

@@ -30,8 +30,15 @@ set tie_separation 5.0
 set repair_tns_percent 20
 set repair_max_passes 100
 
-# Placement guides: name, instance pattern and box (um). The probe queue's box lies beside the
+# Placement guides: name, instance patterns and box (um). The probe queue's box lies beside the
 # L1 request pins (l1_req_ready at x 62.6 on the north edge), east of replay bank 0's macros.
+# The core reset synchronizer sits near the die centre, just above the merge macros (top edge at
+# y 64.7) in the channel between merge banks 3 and 4. Its second stage drives the synchronous core reset of nearly every
+# register; placed at (37, 47) in run r45 it crossed the die to replay bank 1's age matrix through
+# a 12-level buffer chain and missed setup by 59.6 ps at SS. rst_n to the first stage has a
+# 750 ps budget (set_max_delay of one period less the 500 ps input delay), which the 95 um from
+# the west pins leaves ample.
 set placement_guides {
     probe_queue {u_probe.queue_*} {64.0 104.0 80.0 116.0}
+    core_reset_sync {u_core_reset_sync.stage1* core_reset_n$*} {94.0 67.0 102.0 71.0}
 }
