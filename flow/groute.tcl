@@ -4,7 +4,7 @@ source flow/settings/route.tcl
 source flow/platform.tcl
 set_thread_count $route_threads
 read_db $build_dir/6_cts.odb
-setup_design
+setup_design $groute_resistance_factor
 set reports $build_dir/reports
 file mkdir $reports
 set ::clock_tree_built 1

@@ -32,6 +32,18 @@ set congestion_iterations 5
 set slew_margin 15
 set cap_margin 10
 
+# Resistance factor on the layer RC at global route. On the r20 route the detailed route's wire
+# delay of the worst 20 paths came out 1.57 times the calibrated estimate with nearly the same
+# load, because detailed routing makes twice the vias and puts the resistance between the
+# driver and the far loads (runs/rc_calibration.rst, attempt 3); a factor of 1.39 brought it to
+# 1.06. Run r45 showed the same on the core reset tree: its long buffer-to-buffer wires read
+# 1.55 to 1.61 times their estimated delay routed, the path went from +102.0 ps at global route
+# to -59.6 ps, and its routed input slews reached 259 to 313 ps against 184 to 197 ps
+# estimated, the slew misses of sign-off. The factor applies to the global route's estimate
+# (layer rows) only; the placement estimate that the hold repairs read keeps the calibrated
+# resistance, so hold is repaired on the faster wires.
+set groute_resistance_factor 1.39
+
 # Setup margin (ps) of the repairs at global route. It stands for the estimate's optimism on
 # the worst paths, which read 55 to 113 ps better estimated than extracted on the r20 route
 # with the calibrated layer RC (runs/rc_calibration.rst).
