@@ -4,7 +4,26 @@ source flow/settings/route.tcl
 source flow/platform.tcl
 set_thread_count $route_threads
 read_db $build_dir/6_cts.odb
-setup_design $groute_resistance_factor
+setup_design
+# Scale the layer rows' resistance by groute_resistance_factor (flow/settings/route.tcl). The
+# signal and clock rows, which the placement estimate of the hold repairs reads, keep theirs.
+set stream [open $layer_rc_file]
+while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line] || [string match "layer,*" $line]} {
+        continue
+    }
+    lassign [split $line ,] layer resistance capacitance
+    if {$layer in {signal clock}} {
+        continue
+    }
+    set resistance [expr {$resistance * $groute_resistance_factor}]
+    if {$capacitance > 0} {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    } else {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+}
+close $stream
 set reports $build_dir/reports
 file mkdir $reports
 set ::clock_tree_built 1

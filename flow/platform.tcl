@@ -57,9 +57,7 @@ foreach corner $lib_corners {
 # Bar cells and set wire parasitics once a design is loaded. The platform's table gives the
 # via resistances; the layers and the wire estimates come from the project's calibrated table,
 # which M8 and M9 join with the extraction rules' resistance.
-# resistance_factor scales the layer rows' resistance, not the signal and clock rows that the
-# placement estimate and the hold repairs read (see flow/settings/route.tcl)
-proc setup_design {{resistance_factor 1.0}} {
+proc setup_design {} {
     global dont_use platform_dir layer_rc_file
     set_dont_use $dont_use
     source $platform_dir/setRC.tcl
@@ -75,7 +73,6 @@ proc setup_design {{resistance_factor 1.0}} {
                 set_wire_rc -$layer -resistance $resistance -capacitance $capacitance
             }
             default {
-                set resistance [expr {$resistance * $resistance_factor}]
                 if {$capacitance > 0} {
                     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
                 } else {
