@@ -66,6 +66,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+# The incremental global route of the changed nets takes the flow's layers; without them run
+# r48's routes of cleared nets were free to use any layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_step "repair_design"
@@ -114,6 +120,7 @@ check_placement -verbose
 # Clear the wires of every net whose pins changed or moved, so that the router takes it anew
 set after [net_signatures]
 set changed 0
+set changed_clock 0
 dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
         continue
@@ -124,8 +131,11 @@ dict for {name pins} $after {
         odb::dbWire_destroy $wire
     }
     incr changed
+    if {[$net getSigType] eq "CLOCK"} {
+        incr changed_clock
+    }
 }
-puts "Nets changed by the repair: $changed"
+puts "Nets changed by the repair: $changed, $changed_clock of them clock nets"
 
 # Clear the wires of every net that ends a wire on a router worker's edge over one of its own
 # pins. The last routing pass splits wires at its workers' edges, and the repair's route,
@@ -145,10 +155,19 @@ proc on_worker_edge {coordinate} {
     global grid_origin worker_size worker_phases
     return [expr {(($coordinate - $grid_origin) % $worker_size) in $worker_phases}]
 }
+# Clock nets keep their wires: on r48 the clock net clknet_2_1_0_clk_regs, routed again, carried
+# 55.8 fF against 42.5 fF and 52.6 ps of wire delay against 14.3 ps, which put the replay bank
+# registers under it 54 ps late and took the wakeup loop from -36.6 to -166.1 ps. Should one of
+# them stop the route on DRT-1231, the retry below clears it.
 set edge_nets 0
+set edge_clock_nets 0
 foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+        incr edge_clock_nets
         continue
     }
     set pins {}
@@ -187,7 +206,7 @@ foreach net [[ord::get_db_block] getNets] {
         incr edge_nets
     }
 }
-puts "Nets cleared for a wire end on a worker edge over a pin: $edge_nets"
+puts "Nets cleared for a wire end on a worker edge over a pin: $edge_nets (clock nets left as routed: $edge_clock_nets)"
 
 # Clear the wires of every signal net that the detailed route left in violation, so that the
 # repair's route takes them anew rather than around the old shapes (r45 ended on one M3
