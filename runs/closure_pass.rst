@@ -631,3 +631,66 @@ worker-edge clearing also takes clock nets, whose new routes would move the cloc
 and explain the hold misses. Until that is read and fixed, the final views come from the
 detailed route (``FINAL_FROM`` now defaults to ``8_route``), and ``make repair`` stays
 available by choice.
+
+Reading the routed paths of r45 and r48
+---------------------------------------
+
+The worst paths of r45's route and of r48's repair were reported through the same pins on
+three parasitics: r45's global-route database routed globally again with the calibrated table
+(the flow's estimate), r45's extraction, and r48's extraction. The scripts were run outside
+the repository (``report_checks -from ... -to ... -format full_clock_expanded``, and an odb
+dump of every clock net's pins and wire). The groute figures come from a new global route of
+r45's 7_groute.odb, whose worst slack read -8.5 ps rather than the stage's +38.4 ps, so only
+stage delays are compared, not the stage's own slack.
+
+Core reset into replay bank 1's age matrix (``core_reset_n`` to
+``u_replay.g_bank[1].g_select[50].older_than[18]``):
+
+===================================  ==============  ==============
+Path term                            Estimate        r45 extracted
+===================================  ==============  ==============
+Slack                                +102.0 ps       -59.6 ps
+Launch, capture clock                439.7, 363.8    396.7, 332.2
+Data path, clock pin to D            1,012.5 ps      1,185.0 ps
+Wire to place1598/A                  53.7 ps         83.0 ps
+Wire to place1581/A                  57.4 ps         89.1 ps
+Wire to wire5621/A                   64.3 ps         103.5 ps
+Input slew at wire5621/A             196.8 ps        313.4 ps
+===================================  ==============  ==============
+
+The 12-level buffer chain from the synchronizer's second stage at (37, 47) crosses the die;
+its long wires carry nearly the estimated load (46.8 against 47.6 fF at place1629/Y) but
+1.55 to 1.61 times the estimated wire delay, and their input slews come out 1.4 to 1.6 times
+the estimate. This is the resistance effect of runs/rc_calibration.rst, attempt 3 (wire delay
+1.57 times the estimate on r20's worst 20 paths), on a path that had 102 ps of estimated slack
+and was therefore never repaired. The same long nets are where sign-off's slew misses lie (the
+worst, the input of ``wire5632``, sits on a 32-load net driven by a repair buffer).
+
+The wakeup loop (``u_replay.g_bank[1].g_half[0].fill_copy_mshr[1]`` to ``raddr_in[0]`` of
+bank 1's high macro) read +34.0 ps estimated and -14.2 ps extracted through the same pins,
+with the largest differences again on the long fan-out wires (78.5 ps into load_slew5825,
+71.5 ps into the OAI22 of the select).
+
+r48's repair: its launch clock at ``fill_copy_mshr[1]`` arrives at 475.0 ps against 421.0 ps
+in r45, while the macro's read clock stays at 379.2 ps. The whole 54 ps sits on one clock
+net, ``clknet_2_1_0_clk_regs`` (fan-out 10): 55.8 fF against 42.5 fF, 52.6 ps of wire delay
+against 14.3 ps, 165.2 ps of slew against 70.5 ps at the next buffer, and twice the wire
+entries in the database (1,207 against 591). Of the 2,024 clock nets, 162 have different wires
+after r48 and only 5 of them different pins, so the repair's route took clock nets whose pins
+it did not change; the clearing of nets with a wire end on a worker edge over a pin is the
+likely way in, since it does not skip clock nets, and the incremental global route of the
+cleared nets ran without the flow's routing layers. The same clock arrivals explain the hold
+misses. The repair stage now keeps the wires of clock nets in that clearing and sets the
+flow's layers and adjustments before its incremental route (commit f1fd170). It has not been
+run since.
+
+Changes for the next build (r49)
+--------------------------------
+
+- The core reset synchronizer's two stages are held in a 8 by 4 um placement guide at
+  (94-102, 67-71) um, just above the merge macros between banks 3 and 4, near the die centre,
+  so that its fan-out tree reaches both replay banks from the middle (commit 3fe82f6).
+- The global-route stage repairs on the calibrated layer resistance times 1.39, the factor
+  that runs/rc_calibration.rst (attempt 3) measured for the worst paths' wire delay; the
+  placement estimate that the first hold repair reads keeps the calibrated values (commits
+  136c4f3 and 9ea3c3b). The stage's own reports therefore read on the heavier resistance.
