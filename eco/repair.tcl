@@ -73,7 +73,12 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair slew, capacitance, setup and hold at every corner
+# Repair slew, capacitance, setup and hold at every corner. The incremental global route takes
+# the flow's layers and adjustments, as the post-route repair does (flow/repair.tcl).
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_step "repair_design"
