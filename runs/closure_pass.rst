@@ -694,3 +694,43 @@ Changes for the next build (r49)
   that runs/rc_calibration.rst (attempt 3) measured for the worst paths' wire delay; the
   placement estimate that the first hold repair reads keeps the calibrated values (commits
   136c4f3 and 9ea3c3b). The stage's own reports therefore read on the heavier resistance.
+
+Full flow with the reset guide and the resistance factor (r49)
+---------------------------------------------------------------
+
+Run r49 is ``make route`` at commit 9ea3c3b (8 threads, 14 for routing), from placement on:
+the floorplan and grid of commit b37bee2 (the frozen core of 191.808 by 119.880 um) were
+already built, and the stages before placement have the same inputs. The changes to the
+post-route repair (f1fd170) and to the ECO's repair (0d2ca2b) are in no stage that r49 ran.
+
+==========================================  ==================  ==================
+Stage                                       r45                 r49
+==========================================  ==================  ==================
+Placement setup (func, SS)                  -2.2 ps             -4.3 ps
+Placement wall time                         715 s               733 s
+Clock tree setup, hold                      +2.5 ps, +3.6 ps    +1.6 ps, +2.7 ps
+Clock tree hold buffers                     3,083               3,715
+Port registers of clk about the mean        -14.2 to +30.7 ps   -24.9 to +21.6 ps
+Clock tree wall time                        661 s               555 s
+Global route: first repair_design           673 buffers         1,330 buffers
+Global route: first setup repair            +48.6 ps            -154.8 ps (R x1.39)
+Global route: first hold repair             2,518 buffers       1,938 buffers
+Global route: after the second route        -82.3 ps            -218.2 ps (R x1.39)
+Global route: last setup repair             +47.2 ps            -26.7 ps (R x1.39)
+Global route: last hold repair              461 buffers         242 buffers
+Global route, end of stage (setup, hold)    +38.4, +11.9 ps     +1.0, -8.0 ps (R x1.39)
+Design area, utilization                    14,928 um2, 65%     15,348 um2, 67%
+Hold buffers in all                         6,062               5,895
+Global route wall time                      2,561 s             4,424 s
+==========================================  ==================  ==================
+
+The global-route figures of r49 are on the layer resistance times 1.39, so they read heavier
+than r45's by design and are not comparable one to one. The first setup repair could not
+bring the replay read address (``raddr_in``) within its margin on the heavier wires; the last
+one reached -26.7 ps with the reset fan-out into replay bank 0's age matrix
+(``core_reset_n`` to ``older_than``) as the worst class, at +1.0 ps after the last route, now
+that the synchronizer sits near the die centre (the 2 guided cells,
+``Placement guide core_reset_sync: 2 cells``). Hold at the end of the stage read -8.0 ps on
+the path from ``u_probe.queue_record[0][64]`` into ``u_probe.fifo_meta``, whose capture clock
+arrives 90 ps after the launch clock; the last hold repair had reached its 15 ps margin before
+the last global route.
