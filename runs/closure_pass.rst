@@ -734,3 +734,89 @@ that the synchronizer sits near the die centre (the 2 guided cells,
 the path from ``u_probe.queue_record[0][64]`` into ``u_probe.fifo_meta``, whose capture clock
 arrives 90 ps after the launch clock; the last hold repair had reached its 15 ps margin before
 the last global route.
+
+r49's detailed route started at 21:27 and was stopped in its 16th iteration after 169
+minutes, because it would not have finished, been extracted and been judged within the
+session. It did not converge at r45's pace:
+
+=========  ==========  ==========  ==============
+Iteration  r45         r49         r49 time
+=========  ==========  ==========  ==============
+0          50,907      66,036      15:00
+1          15,446      28,913      19:43
+2          14,824      28,795      17:50
+3          2,404       9,372       14:36
+4          1,120       5,739       6:58
+5          766         4,194       4:59
+6          644         3,470       3:58
+7          512         2,584       3:20
+8          447         2,175       4:15
+9          308         1,648       6:15
+10         212         995         5:14
+11         101         711         10:02
+12         91          540         9:32
+13         45          402         11:38
+14         13          314         17:15
+15         12          266         19:20
+=========  ==========  ==========  ==============
+
+``scripts/drc_bins.py`` on the 15th iteration's report (10 um bins, 14 threads):
+
+.. code-block:: text
+
+   266 violations, 14 bins of 10 um
+   layers: M2 99, M4 79, M3 67, V3 12, M1 4, V4 3, M6 2
+   7 bins with at least 10, holding 95% of the violations:
+     x   50.0 to   60.0, y   80.0 to   90.0: 79
+     x   40.0 to   50.0, y   80.0 to   90.0: 62
+     x  150.0 to  160.0, y   90.0 to  100.0: 38
+     x   30.0 to   40.0, y   80.0 to   90.0: 24
+     x   50.0 to   60.0, y   70.0 to   80.0: 24
+     x  180.0 to  190.0, y  110.0 to  120.0: 15
+     x  130.0 to  140.0, y   80.0 to   90.0: 11
+
+Nearly all of what is left lies on M2 to M4 below replay bank 0's macros (x 41.8 to 58.5 um,
+lower edge at y 94.0 um) and beside replay bank 1's, the same knot as in r38 and r45, now
+larger. The resistance factor made the global-route repairs insert about twice the buffers
+of r45 (1,330 against 673 in the first repair_design, 596 against 186 in the last setup
+repair). Late iterations take 10 to 19 minutes for about 100 violations each, against 1 to 4
+minutes in r45.
+
+Both global-route databases were then routed globally again and estimated with the calibrated
+table alone (no factor), and the standard cells counted in the violation bins (by centre):
+
+=========================  ==============  ==============
+Global-route database      r45             r49
+=========================  ==============  ==============
+Setup WNS (func, SS)       -8.5 ps         +26.5 ps
+Setup TNS                  -11.0 ps        0.0 ps
+Hold WNS                   -1.0 ps         -31.2 ps
+Slew violations            41              20
+Cells, x 50-60 y 80-90     180 (32.1 um2)  220 (38.4 um2)
+Cells, x 40-50 y 80-90     163 (27.5 um2)  210 (35.1 um2)
+Cells, x 150-160 y 90-100  115 (18.2 um2)  145 (23.3 um2)
+Cells, x 30-40 y 80-90     332 (59.7 um2)  332 (57.6 um2)
+Cells, x 180-190 y 110-120 504 (69.7 um2)  676 (72.8 um2)
+=========================  ==============  ==============
+
+On the same estimate r49's netlist is 35 ps faster than r45's and has half the slew misses,
+but the three bins below and beside the replay macros' pin edges hold 22% to 29% more cells,
+which is where its detailed route stalls.
+
+Hold at global route is less certain than these figures suggest. A further session routed
+r49's database globally again with the factor and read hold at -34.0 ps (setup -50.0 ps);
+then, inside an incremental route of the same global route, with the calibrated table set
+again, -12.4 ps (setup +17.4 ps). The stage itself ended at -8.0 ps, and r45's stage ended at
++11.9 ps where its new global route reads -1.0 ps. So the heavier resistance does not read
+hold as better here, and a new global route of the same database moves hold by 20 ps or more;
+the clock nets, which the factor slows too, are a likely reason and were not read. In that
+session 77 endpoints missed hold on the calibrated table, and a hold repair limited to 1% new
+buffers took them to +15.0 ps with 10 hold buffers (+13.8 ps after the incremental route).
+Whether r49's route would have met hold is open.
+
+Not done, for the next build: the factor's effect on routed timing and slew is unmeasured.
+Three changes follow from the figures above and none has been run: repair_design at global
+route on the calibrated resistance with the factor kept for the setup repairs only, since the
+doubled buffering came from the first repair_design and lies where the route stalls; a
+placement density or padding limit below the replay macros' pin edges; and the post-route
+repair with clock nets kept (f1fd170) for what remains after the route.

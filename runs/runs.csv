@@ -56,3 +56,4 @@ r45,a1763e0,full flow from an empty build folder to detailed route with the row 
 r46,5a5a734,clock tree with input capture registers aimed 15 ps ahead of the mean (trial; stopped in global route),4,0.0,,0.0036,,,,,closure_pass.rst
 r47,a1763e0,signoff run --record on r45's final database taken from the detailed route,4,-0.0596,-2.987,0.0067,,0,14928,,closure_pass.rst
 r48,8ef83a7,post-route repair of r45's route (routed through; routed timing from the flow's extraction),4,-0.1661,-10.1203,-0.0346,,0,14958,,closure_pass.rst
+r49,9ea3c3b,flow from placement with the core reset synchronizer near the die centre and the global-route repairs on layer resistance x1.39 (figures at global route on that resistance); detailed route stopped in its 16th iteration with 266 violations,4,0.0010,0.0,-0.0080,0,266,15348,,closure_pass.rst

@@ -32,7 +32,20 @@ clock slew and IR drop), and those rows have been removed. The design is **not s
 signoff/pending lists each miss with its figure. The post-route repair of r45 (run r48) then
 routed through without violations, the first repair stage to do so, but its new route left
 setup at -166.1 ps and hold at -34.6 ps in the flow's extraction, so the final views now come
-from the detailed route by default.
+from the detailed route by default. The cause of that loss has since been read: the repair's
+route took 162 clock nets whose pins it had not changed, and one of them put the replay bank
+registers 54 ps late (runs/closure_pass.rst). The repair stage now keeps clock nets' wires
+(commit f1fd170); it has not been run since.
+
+Run r49 (commit 9ea3c3b) rebuilt the flow from placement with two changes from the reading of
+r45's routed paths: the core reset synchronizer held near the die centre, and the global-route
+repairs working on the layer resistance times 1.39. Its placement holds the frozen core (die
+196.128 by 124.200 µm, 24,359 µm2; `make check-floorplan` passes on it). Its global route
+ended at +1.0 ps setup and -8.0 ps hold on the heavier resistance, at 67% of the core, but its
+detailed route did not converge within the session: 66,036 violations after the first
+iteration against r45's 50,907, and iterations of 10 to 17 minutes at 300 to 700 violations,
+nearly all under the replay macros' pin edges. It was stopped, so r49 has no routed database,
+no routed timing and no sign-off run. The figures below remain those of r45 and r47.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -127,7 +140,12 @@ Open:
   -166.1 ps (r48).
 - Slew: 208 pins over 320 ps at SS on r45's route, up to 413 ps, before the post-route repair.
 - Die area: 24,373 um2 on r45 against the locked 24,350 to 24,360 um2. The flow now holds the
-  frozen core (b37bee2); no build has used it yet, so the whole flow must run again.
+  frozen core (b37bee2). r49's placement has the frozen die, 24,359 µm2, but no sign-off run
+  has judged a database with it yet.
+- Detailed route of r49: the resistance factor at global route made the repairs insert twice
+  the buffers (1,330 against 673 in the first repair_design), which took the core from 65% to
+  67%, and the detailed route's violations under the replay macros' pin edges cleared at about
+  100 an iteration of 10 to 17 minutes. The factor's effect on routed timing is unmeasured.
 - Detailed routing took 153 minutes, twice the 75 minutes aimed at. The row cuts moved the
   knot of violations about 8 um west rather than removing it: the wires of the age matrix and
   select of replay bank 0 and the macro's pin wires meet south-west of the macro.
@@ -137,9 +155,12 @@ Open:
   their inputs are constrained from 0 ps at the mean. Aiming those registers ahead of the mean
   in the clock tree stage (trial r46) did not lower the count.
 - The post-route repair (`make repair`) routed through on r45 (r48, 108 minutes, no
-  violation), but its route of the 1,002 cleared nets made routed setup worse (-59.6 to
-  -166.1 ps, wakeup loop) and hold fail (-34.6 ps, 179 endpoints). The cause is not yet read.
-  `make final` now takes the detailed route unless `FINAL_FROM=8_repair` is given.
+  violation), but its route made routed setup worse (-59.6 to -166.1 ps, wakeup loop) and hold
+  fail (-34.6 ps, 179 endpoints). The cause: 162 clock nets were routed again, and
+  `clknet_2_1_0_clk_regs` came back with 55.8 fF against 42.5 fF and put the replay bank
+  registers under it 54 ps late. The stage now keeps clock nets' wires and routes the changed
+  nets on the flow's layers (f1fd170); this is not yet run. `make final` takes the detailed
+  route unless `FINAL_FROM=8_repair` is given.
 - Mutants 23 and 107 survive. Each step of the proof for mutant 23 now has its own proof: the
   merge miter given the premise, the premise on the whole unit given that each replay bank
   reads a ready entry, and that rule with the age order on the replay queue alone
@@ -149,7 +170,10 @@ Open:
 - Global-route slack correlation: the estimate read the worst 100 endpoints 60 to 67 ps
   better than the extraction, against about 15 ps aimed at, after three attempts
   (runs/rc_calibration.rst). The 50 ps setup margin at global route stands in for it; on r45
-  the worst endpoint moved from +38.4 ps at global route to -59.6 ps routed.
+  the worst endpoint moved from +38.4 ps at global route to -59.6 ps routed, and the core reset
+  path from +102.0 ps estimated to -59.6 ps, its long wires carrying 1.55 to 1.61 times their
+  estimated delay. r49 repaired at global route on the layer resistance times 1.39 (see
+  above); its routed result is not known.
 - Sign-off adds the specification's 1.5 mW to each macro's own Liberty power, which makes 72 of
   the block's 102 mW.
 - The kit-update ECO (`vlu_eco`) has not run under make or been routed, and release 1.0 is not
