@@ -42,7 +42,13 @@ set cap_margin 10
 # estimated, the slew misses of sign-off. The factor applies to the global route's estimate
 # (layer rows) only; the placement estimate that the hold repairs read keeps the calibrated
 # resistance, so hold is repaired on the faster wires.
-set groute_resistance_factor 1.39
+# Run r49 repaired on the factor 1.39: its repair_design runs and last setup repair inserted
+# about 1,300 more buffers than r45's, the cells below the replay macros' pin edges rose by a
+# fifth, and its detailed route had 266 violations left after 16 iterations and 169 minutes,
+# where r45's converged in 158 (runs/closure_pass.rst). The stage is back at the calibrated
+# resistance (factor 1), and the post-route repair on the extracted route takes the long
+# wires' extra delay and slew, which it reached on r45's extraction (+20.2 ps, r48).
+set groute_resistance_factor 1.0
 
 # Setup margin (ps) of the repairs at global route. It stands for the estimate's optimism on
 # the worst paths, which read 55 to 113 ps better estimated than extracted on the r20 route
