@@ -133,6 +133,7 @@ dict for {name pins} $after {
     incr changed
     if {[$net getSigType] eq "CLOCK"} {
         incr changed_clock
+        puts "Clock net changed by the repair: $name"
     }
 }
 puts "Nets changed by the repair: $changed, $changed_clock of them clock nets"
