@@ -81,3 +81,36 @@ foreach box $boxes {
     }
 }
 puts "Cut $cut_rows rows"
+
+# Cut every other row inside each density band
+set band_rows 0
+foreach band $density_band_cuts {
+    lassign [lmap v $band {expr {round($v * $dbu)}}] bx0 by0 bx1 by1
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMin] >= $bx1 || [$rbox xMax] <= $bx0 || [$rbox yMin] < $by0 || [$rbox yMax] > $by1} {
+            continue
+        }
+        if {([$rbox yMin] / [$rbox dy]) % 2 == 0} {
+            continue
+        }
+        set site [$row getSite]
+        lassign [$row getOrigin] x y
+        set orient [$row getOrient]
+        set name [$row getName]
+        set count [$row getSiteCount]
+        set spacing [$row getSpacing]
+        set left [expr {($bx0 - $x) / $spacing}]
+        set right [expr {($bx1 - $x + $spacing - 1) / $spacing}]
+        odb::dbRow_destroy $row
+        if {$left > 0 && $left * $spacing >= $min_row * $dbu} {
+            odb::dbRow_create $block ${name}_bw $site $x $y $orient HORIZONTAL $left $spacing
+        }
+        set rest [expr {$count - $right}]
+        if {$rest > 0 && $rest * $spacing >= $min_row * $dbu} {
+            odb::dbRow_create $block ${name}_be $site [expr {$x + $right * $spacing}] $y $orient HORIZONTAL $rest $spacing
+        }
+        incr band_rows
+    }
+}
+puts "Cut $band_rows rows in density bands"

@@ -34,3 +34,12 @@ set scan_flop_pattern {^SDFHx[1-4]_ASAP7_75t_}
 # violations (x 38 to 46 um, y 74 to 94 um, under replay bank 0's low macro at x 41.8 um,
 # y 94.0 um); the gap is the halo.
 set pin_escape_cut {u_replay.g_bank*.u_sram_*.u_macro 8.0 20.0 2.0 1.0}
+
+# Bands below each replay macro pair where every other row is cut, so that the age matrices'
+# cells and buffers there stand at half the density of the rest (box in um). The detailed
+# routes of r45, r49 and r50 stalled on M2 to M4 in these bands, beside the full cuts, where
+# the rows filled to 80 to 86%.
+set density_band_cuts {
+    {32.0 72.0 68.0 92.0}
+    {128.0 72.0 164.0 92.0}
+}
