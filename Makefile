@@ -32,7 +32,8 @@ CTS_INPUTS := $(BUILD)/5_scan.odb $(PLATFORM) $(SDC) flow/settings/cts.tcl flow/
 GROUTE_INPUTS := $(BUILD)/6_cts.odb $(PLATFORM) $(SDC) flow/settings/route.tcl flow/groute.tcl flow/reports.tcl
 DROUTE_INPUTS := $(BUILD)/7_groute.odb $(PLATFORM) flow/settings/route.tcl flow/droute.tcl
 EXTRACT_INPUTS := $(PLATFORM) $(SDC) flow/settings/route.tcl flow/extract.tcl flow/reports.tcl
-REPAIR_INPUTS := $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(PLATFORM) $(SDC) flow/settings/route.tcl flow/repair.tcl
+REPAIR_INPUTS := $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(PLATFORM) $(SDC) flow/settings/route.tcl flow/repair.tcl \
+	flow/worker_edges.tcl
 # The final views come from the detailed route as it stands. The post-route repair's route
 # over the existing one left r45's routed setup at -166.1 ps against -59.6 ps and hold at
 # -34.6 ps (r48), so FINAL_FROM=8_repair takes it only by choice.
@@ -207,7 +208,7 @@ $(ECO_BUILD)/1_swap.odb: $(BUILD)/9_final.odb eco/swap.tcl $(ECO_INPUTS)
 	$(call eco_stage,1_swap,$(OPENROAD) eco/swap.tcl)
 $(ECO_BUILD)/1_swap.spef: $(ECO_BUILD)/0_frozen.spef $(ECO_BUILD)/1_swap.odb eco/carry_spef.py
 	python3 eco/carry_spef.py $< $(ECO_BUILD)/1_swap_outputs.txt $@
-$(ECO_BUILD)/2_repair.odb: $(ECO_BUILD)/1_swap.odb $(ECO_BUILD)/1_swap.spef eco/repair.tcl $(ECO_INPUTS)
+$(ECO_BUILD)/2_repair.odb: $(ECO_BUILD)/1_swap.odb $(ECO_BUILD)/1_swap.spef eco/repair.tcl flow/worker_edges.tcl $(ECO_INPUTS)
 	$(call eco_stage,2_repair,env REPAIR_LOG=$(ECO_BUILD)/logs/2_repair.log $(OPENROAD) eco/repair.tcl)
 $(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/2_repair.odb flow/final.tcl $(ECO_INPUTS)
 	$(call eco_stage,9_final,env FINAL_FROM=2_repair $(OPENROAD) flow/final.tcl)

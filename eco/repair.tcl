@@ -152,8 +152,13 @@ dict for {name pins} $after {
         odb::dbWire_destroy [$net getWire]
     }
     incr changed
+    if {[$net getSigType] eq "CLOCK"} {
+        puts "Clock net changed by the repair: $name"
+    }
 }
 puts "Nets changed by the repair: $changed"
+
+source flow/worker_edges.tcl
 
 # Find the cells that the swap or the repair made, resized or moved
 set touched {}
