@@ -45,7 +45,20 @@ ended at +1.0 ps setup and -8.0 ps hold on the heavier resistance, at 67% of the
 detailed route did not converge within the session: 66,036 violations after the first
 iteration against r45's 50,907, and iterations of 10 to 17 minutes at 300 to 700 violations,
 nearly all under the replay macros' pin edges. It was stopped, so r49 has no routed database,
-no routed timing and no sign-off run. The figures below remain those of r45 and r47.
+no routed timing and no sign-off run.
+
+Run r50 (commit 4670033) took the global-route repairs back to the calibrated resistance on
+r49's clock tree database. Its global route ended at +26.5 ps setup and +3.0 ps hold, but its
+detailed route followed r49's (65,059, 28,461 and 28,648 violations after the first three
+iterations, against r45's 50,907, 15,446 and 14,824), so the factor was not the cause. Read net
+by net, the violations below the replay macros belong to the age matrices' own wiring, which
+packs the uncut columns beside the row cuts to 80 to 86% of their rows. Run r51 (commit 1f1b99f)
+cuts every other row in a band below each replay macro pair. After its first iteration it has
+818 violations in bank 0's box and 1,939 in bank 1's, against 3,204 and 3,931 for r50, but the
+same total (23,802 against 25,447 in the reports), now led by the north-east corner, where the
+hold buffers of the L1 response ports stand. The bands also cost the replay banks' timing: r51's
+global route ended at -88.1 ps. Its detailed route had not finished when this was written
+(runs/closure_pass.rst). The figures below remain those of r45 and r47.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -142,10 +155,13 @@ Open:
 - Die area: 24,373 um2 on r45 against the locked 24,350 to 24,360 um2. The flow now holds the
   frozen core (b37bee2). r49's placement has the frozen die, 24,359 µm2, but no sign-off run
   has judged a database with it yet.
-- Detailed route of r49: the resistance factor at global route made the repairs insert twice
-  the buffers (1,330 against 673 in the first repair_design), which took the core from 65% to
-  67%, and the detailed route's violations under the replay macros' pin edges cleared at about
-  100 an iteration of 10 to 17 minutes. The factor's effect on routed timing is unmeasured.
+- Detailed route convergence: r49 and r50 did not route at r45's pace from the same placement
+  and clock tree, whichever resistance the global-route repairs used. The density bands of r51
+  move the knot from below the replay macros to the north-east corner's port hold buffers
+  (691 hold buffers among 1,443 cells in 200 um2 at x 170-190, y 110-120 um, 441 of them on
+  `l1_rsp_data` paths) and cost 90 ps on
+  the replay banks' loops at global route. The factor's and the bands' effects on routed timing
+  are unmeasured.
 - Detailed routing took 153 minutes, twice the 75 minutes aimed at. The row cuts moved the
   knot of violations about 8 um west rather than removing it: the wires of the age matrix and
   select of replay bank 0 and the macro's pin wires meet south-west of the macro.
@@ -153,13 +169,17 @@ Open:
   than 3,000 aimed at. 3,769 serve input ports, most of them `dsp_index` and `l1_rsp_data`,
   whose capture registers clock about 30 ps after the register mean at the fast corner while
   their inputs are constrained from 0 ps at the mean. Aiming those registers ahead of the mean
-  in the clock tree stage (trial r46) did not lower the count.
+  in the clock tree stage (trial r46) did not lower the count. r51 has 4,455 (411 at the clock
+  tree, 4,044 at global route).
 - The post-route repair (`make repair`) routed through on r45 (r48, 108 minutes, no
   violation), but its route made routed setup worse (-59.6 to -166.1 ps, wakeup loop) and hold
   fail (-34.6 ps, 179 endpoints). The cause: 162 clock nets were routed again, and
   `clknet_2_1_0_clk_regs` came back with 55.8 fF against 42.5 fF and put the replay bank
   registers under it 54 ps late. The stage now keeps clock nets' wires and routes the changed
-  nets on the flow's layers (f1fd170); this is not yet run. `make final` takes the detailed
+  nets on the flow's layers (f1fd170). Run on r45's route up to its detailed route, it changed
+  868 nets, 5 of them clock leaves of resized registers, and cleared 122 nets at worker edges
+  with every other clock net kept; its route has not been run since. The kit-update ECO's repair
+  now clears the same worker-edge nets before its route (flow/worker_edges.tcl). `make final` takes the detailed
   route unless `FINAL_FROM=8_repair` is given.
 - Mutants 23 and 107 survive. Each step of the proof for mutant 23 now has its own proof: the
   merge miter given the premise, the premise on the whole unit given that each replay bank
