@@ -58,3 +58,4 @@ r47,a1763e0,signoff run --record on r45's final database taken from the detailed
 r48,8ef83a7,post-route repair of r45's route (routed through; routed timing from the flow's extraction),4,-0.1661,-10.1203,-0.0346,,0,14958,,closure_pass.rst
 r49,9ea3c3b,flow from placement with the core reset synchronizer near the die centre and the global-route repairs on layer resistance x1.39 (figures at global route on that resistance); detailed route stopped in its 16th iteration with 266 violations,4,0.0010,0.0,-0.0080,0,266,15348,,closure_pass.rst
 r50,4670033,global route from r49's clock tree database with the repairs on the calibrated resistance; detailed route stopped in its 4th iteration (28648 after the 3rd) tracking r49,4,0.0265,0.0,0.0030,0,28648,15225,,closure_pass.rst
+r51,1f1b99f,clock tree to detailed route with every other row cut in bands below the replay macros; detailed route still running at 3766 violations after its 7th iteration (74% at the north-east port hold buffers); figures at global route,4,-0.0881,-0.4528,0.0067,0,3766,15354,,closure_pass.rst
