@@ -57,8 +57,9 @@ cuts every other row in a band below each replay macro pair. After its first ite
 818 violations in bank 0's box and 1,939 in bank 1's, against 3,204 and 3,931 for r50, but the
 same total (23,802 against 25,447 in the reports), now led by the north-east corner, where the
 hold buffers of the L1 response ports stand. The bands also cost the replay banks' timing: r51's
-global route ended at -88.1 ps. Its detailed route had not finished when this was written
-(runs/closure_pass.rst). The figures below remain those of r45 and r47.
+global route ended at -88.1 ps. After seven iterations its detailed route had 3,766
+violations, as many as r49's, 74% of them in the north-east corner, and it had not finished
+when this was written (runs/closure_pass.rst). The figures below remain those of r45 and r47.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
