@@ -483,6 +483,228 @@ foreach entry $macro_buffers {
 }
 report_step "macro clock taps"
 
+# Give the registers of clk that capture inputs an earlier clock. The inputs are constrained
+# from 0 ps at the register mean, so a capture register on a leaf later than the mean needs
+# that lateness again as hold delay at the fast corner, which the hold repair buys with a
+# chain of buffers per bit beside the pins. Each group of such registers within one bin gets
+# its own buffer, fed from the net of its own tree (gated or not) whose arrival puts the
+# registers at the target lead over the mean. A register is taken only if its setup slack
+# leaves room for the earlier clock.
+
+# Return the net driven by a tree buffer or clock gate output and every net below it, through
+# tree buffers, each with its driver's place and its arrival at the slow corner
+proc tree_taps {source} {
+    set found {}
+    set nets [list $source]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend nets $output
+                    }
+                }
+            }
+        }
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        lassign [$inst getLocation] x y
+        set arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        lappend found [list $net $x $y $arrival]
+    }
+    return $found
+}
+
+# Return the clock port above a tree's top net, through clock gates and tree buffers
+proc clock_port {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [tree_source [[$driver findITerm CLK] getNet]]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Return the tap within reach of a point whose arrival is nearest the wanted one, or nothing
+proc nearest_input_tap {candidates x y wanted} {
+    global input_tap_reach input_tap_distance_cost dbu
+    set best ""
+    set best_cost 1e9
+    foreach tap $candidates {
+        lassign $tap net tap_x tap_y arrival
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        if {$distance > $input_tap_reach} {
+            continue
+        }
+        set cost [expr {abs($arrival - $wanted) + $input_tap_distance_cost * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $net $arrival]
+        }
+    }
+    return $best
+}
+
+estimate_parasitics -placement
+set mean [mean_register_arrival clk]
+set input_target [expr {$mean - $input_tap_lead}]
+set capture_pins {}
+set skipped_setup 0
+foreach port [all_inputs] {
+    if {[get_full_name $port] in $input_tap_skip_ports} {
+        continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {[llength $clock_pin] != 1 || [dict exists $capture_pins [get_full_name $clock_pin]]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        if {![register_clock_pin $iterm]} {
+            continue
+        }
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {$arrival eq "" || $arrival <= $input_target + $input_tap_tolerance} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack < $arrival - $input_target + $input_tap_setup_margin} {
+            incr skipped_setup
+            continue
+        }
+        dict set capture_pins [get_full_name $clock_pin] $iterm
+    }
+}
+puts "Found [dict size $capture_pins] input capture registers of clk later than [format %.1f $input_target] ps, $skipped_setup passed over for setup"
+
+# Group them by the top of their tree and by bin, each bin cut into groups of at most the
+# buffer's share of registers in x order
+set groups {}
+dict for {name iterm} $capture_pins {
+    set source [tree_source [$iterm getNet]]
+    if {[clock_port $source] ne "clk"} {
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set key [list [$source getName] [expr {int($x / ($input_tap_bin * $dbu))}] [expr {int($y / ($input_tap_bin * $dbu))}]]
+    dict lappend groups $key [list $x $y $iterm]
+}
+set tree_candidates {}
+set input_buffers {}
+set count 0
+dict for {key members} $groups {
+    set source_name [lindex $key 0]
+    if {![dict exists $tree_candidates $source_name]} {
+        set source [$block findNet $source_name]
+        set candidates {}
+        foreach tap [tree_taps $source] {
+            # The clock port's own net is the root, which no group taps
+            if {[llength [[lindex $tap 0] getBTerms]] == 0} {
+                lappend candidates $tap
+            }
+        }
+        dict set tree_candidates $source_name $candidates
+    }
+    set candidates [dict get $tree_candidates $source_name]
+    set members [lsort -integer -index 0 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $input_tap_max_sinks} {
+        set part [lrange $members $first [expr {$first + $input_tap_max_sinks - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach member $part {
+            incr sum_x [lindex $member 0]
+            incr sum_y [lindex $member 1]
+        }
+        set x [expr {$sum_x / [llength $part]}]
+        set y [expr {$sum_y / [llength $part]}]
+        set tap [nearest_input_tap $candidates $x $y [expr {$input_target - $input_tap_buffer_delay}]]
+        if {$tap eq ""} {
+            continue
+        }
+        lassign $tap tap_net tap_arrival
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $input_tap_buffer] "input_tap_${count}_buffer"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set clock_net [odb::dbNet_create $block "input_tap_${count}"]
+        $clock_net setSigType CLOCK
+        [$buffer findITerm A] connect $tap_net
+        [$buffer findITerm Y] connect $clock_net
+        set pins {}
+        foreach member $part {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $clock_net
+            lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+        }
+        lappend input_buffers [list $buffer $pins $tap_arrival $candidates]
+        incr count
+    }
+}
+puts "Placed $count input tap buffers"
+
+# Correct each buffer's tap from the mean arrival that its registers then show
+for {set round 0} {$round < $input_tap_rounds} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    set corrected {}
+    foreach entry $input_buffers {
+        lassign $entry buffer pins tap_arrival candidates
+        set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+        set error [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $input_target}]
+        if {abs($error) > $input_tap_tolerance} {
+            lassign [$buffer getLocation] x y
+            set tap [nearest_input_tap $candidates $x $y [expr {$tap_arrival - $error}]]
+            if {$tap ne ""} {
+                lassign $tap tap_net tap_arrival
+                set input [$buffer findITerm A]
+                if {[$input getNet] ne $tap_net} {
+                    $input disconnect
+                    $input connect $tap_net
+                    incr moved
+                }
+            }
+        }
+        lappend corrected [list $buffer $pins $tap_arrival $candidates]
+    }
+    set input_buffers $corrected
+    puts "Round $round of input taps moved $moved buffers"
+    if {$moved == 0} {
+        break
+    }
+}
+estimate_parasitics -placement
+set mean [mean_register_arrival clk]
+set errors {}
+foreach entry $input_buffers {
+    foreach pin [lindex $entry 1] {
+        lappend errors [expr {[get_property $pin arrival_max_rise] - $mean}]
+    }
+}
+if {[llength $errors] > 0} {
+    puts [format "Input capture registers on taps: %d, %+.1f to %+.1f ps from the register mean %.1f ps" \
+        [llength $errors] [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $mean]
+}
+report_step "input capture taps"
+
 
 # Legalize the tree buffers
 detailed_placement

@@ -61,6 +61,30 @@ set port_rounds 3
 set port_tolerance 15.0
 set port_min_gain 5.0
 
+# Input capture taps. The registers of clk that capture inputs and clock later than the target
+# lead (ps) before the register mean are grouped by tree and by bin (µm), at most so many to a
+# buffer, and fed from a net of their own tree within reach (µm) whose arrival fits, with the
+# buffer's expected delay (ps), the cost of distance (ps per µm), and the rounds and tolerance
+# (ps) of the correction. A register whose setup slack would fall below the margin (ps) with the
+# earlier clock keeps its leaf. The resets' and clocks' own ports and scan_en are not inputs
+# for this: the resets have no hold check and scan_en is held by case analysis.
+# The lead: the hold check at the fast corner takes the capture clock late (derate 1.05 on
+# about 250 ps of tree) and 8 ps of uncertainty against data from 0 ps at the mean, so a
+# capture register at the mean needs 15 to 20 ps of data delay there. 30 ps at the slow
+# corner is about 16 ps at the fast one, and stays inside the 62.5 ps that sign-off allows a
+# port register about the mean.
+set input_tap_lead 30.0
+set input_tap_buffer BUFx4_ASAP7_75t_L
+set input_tap_buffer_delay 18.0
+set input_tap_bin 12.0
+set input_tap_max_sinks 16
+set input_tap_reach 40.0
+set input_tap_distance_cost 0.5
+set input_tap_rounds 3
+set input_tap_tolerance 6.0
+set input_tap_setup_margin 60.0
+set input_tap_skip_ports {clk pclk scan_en rst_n preset_n}
+
 # Repair after the tree
 set repair_tns_percent 100
 set repair_max_passes 100
