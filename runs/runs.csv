@@ -59,3 +59,4 @@ r48,8ef83a7,post-route repair of r45's route (routed through; routed timing from
 r49,9ea3c3b,flow from placement with the core reset synchronizer near the die centre and the global-route repairs on layer resistance x1.39 (figures at global route on that resistance); detailed route stopped in its 16th iteration with 266 violations,4,0.0010,0.0,-0.0080,0,266,15348,,closure_pass.rst
 r50,4670033,global route from r49's clock tree database with the repairs on the calibrated resistance; detailed route stopped in its 4th iteration (28648 after the 3rd) tracking r49,4,0.0265,0.0,0.0030,0,28648,15225,,closure_pass.rst
 r51,1f1b99f,clock tree to detailed route with every other row cut in bands below the replay macros; detailed route still running at 3766 violations after its 7th iteration (74% at the north-east port hold buffers); figures at global route,4,-0.0881,-0.4528,0.0067,0,3766,15354,,closure_pass.rst
+r52,4c0a925,flow from an empty build folder with input capture taps in the clock tree; figures at global route; detailed route at 2 violations in its 53rd iteration when the session ended,4,-0.0440,-2.2674,0.0123,0,2,15201,,closure_pass.rst

@@ -59,7 +59,11 @@ same total (23,802 against 25,447 in the reports), now led by the north-east cor
 hold buffers of the L1 response ports stand. The bands also cost the replay banks' timing: r51's
 global route ended at -88.1 ps. After seven iterations its detailed route had 3,766
 violations, as many as r49's, 74% of them in the north-east corner, and it had not finished
-when this was written (runs/closure_pass.rst). The figures below remain those of r45 and r47.
+when this was written (runs/closure_pass.rst). Run r52 (commit 4c0a925) gives the registers
+that capture inputs their own early clock buffers; the hold buffer pile at the north-east pins
+fell from 691 to 143, global route ended at -44.0 ps setup and +12.3 ps hold, and its detailed
+route reached 3 violations after 33 iterations but had not finished when the session ended.
+The figures below remain those of r45 and r47.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
