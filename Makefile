@@ -30,7 +30,7 @@ SCAN_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) flow/settings/floorplan.tcl flow
 CTS_INPUTS := $(BUILD)/5_scan.odb $(PLATFORM) $(SDC) flow/settings/cts.tcl flow/cts.tcl flow/reports.tcl \
 	flow/scan_restitch.tcl flow/settings/scan.tcl flow/settings/floorplan.tcl
 GROUTE_INPUTS := $(BUILD)/6_cts.odb $(PLATFORM) $(SDC) flow/settings/route.tcl flow/groute.tcl flow/reports.tcl
-DROUTE_INPUTS := $(BUILD)/7_groute.odb $(PLATFORM) flow/settings/route.tcl flow/droute.tcl
+DROUTE_INPUTS := $(BUILD)/7_groute.odb $(PLATFORM) flow/settings/route.tcl flow/settings/droute.tcl flow/droute.tcl
 EXTRACT_INPUTS := $(PLATFORM) $(SDC) flow/settings/route.tcl flow/extract.tcl flow/reports.tcl
 REPAIR_INPUTS := $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(PLATFORM) $(SDC) flow/settings/route.tcl flow/repair.tcl \
 	flow/worker_edges.tcl
