@@ -19,6 +19,16 @@ set timing_reweight_overflow {64}
 set scan_enable_bin 8.0
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 
+# Core reset tree by location (flow/reset_tree.tcl): its drivers, and for each level from the
+# loads up, the bin size (um) and the buffer. On run r52 the repairs had chained up to 13
+# buffers from the synchronizer to the replay age matrices (1.5 ns at SS on the global route).
+set reset_tree_drivers {core_reset_n$_DFF_P_}
+set reset_tree_levels {
+    8.0 BUFx4_ASAP7_75t_L
+    32.0 BUFx12_ASAP7_75t_L
+    96.0 BUFx16f_ASAP7_75t_L
+}
+
 # Repair
 # Slew and capacitance margins (%) of repair_design. Routed wires came out heavier than the
 # estimates on run r21, which left 3,128 slew misses at the slow corner.
