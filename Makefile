@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(PLATFORM) flow/settings/floorplan.tcl f
 	flow/scan_swap.tcl
 PDN_INPUTS := $(BUILD)/2_floorplan.odb $(PLATFORM) flow/settings/floorplan.tcl flow/settings/pdn.tcl flow/pdn.tcl
 PLACE_INPUTS := $(BUILD)/3_pdn.odb $(PLATFORM) $(SDC) flow/settings/place.tcl flow/place.tcl flow/scan_enable.tcl \
-	flow/reports.tcl flow/place_guides.tcl flow/reset_tree.tcl
+	flow/reports.tcl flow/place_guides.tcl flow/fanout_trees.tcl
 SCAN_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) flow/settings/floorplan.tcl flow/settings/scan.tcl flow/scan.tcl
 CTS_INPUTS := $(BUILD)/5_scan.odb $(PLATFORM) $(SDC) flow/settings/cts.tcl flow/cts.tcl flow/reports.tcl \
 	flow/scan_restitch.tcl flow/settings/scan.tcl flow/settings/floorplan.tcl

@@ -53,12 +53,14 @@ register in its domain (``core_reset`` and ``apb_reset``). No register has an as
 reset, because no ASAP7 scan flop has one. The reset of each domain alone, and what you see at
 the ports during and after it, are given in :doc:`interface`, section Resets.
 
-``core_reset`` reaches about 9,900 gate inputs. The placement stage builds its distribution by
-location (``flow/reset_tree.tcl``): the synchronizer's output and its inverter each drive a
-tree of three buffer levels, one buffer at the centre of its loads in each 96 µm, 32 µm and
-8 µm square of the core. Left to the repairs, the net had become a chain of up to 13 buffers
-across the die, the worst setup class after global routing (run r52) and after detailed
-routing (run r47).
+``core_reset`` reaches about 9,900 gate inputs and the dispatch unit's ``read_select`` about
+1,300. The placement stage builds both distributions by location (``flow/fanout_trees.tcl``):
+the register's output and any inverter below it each drive a tree of buffer levels, one buffer
+at the centre of its loads in each square bin of the core (96, 32 and 8 µm for the reset; 64
+and 16 µm for the read select). Left to the repairs, each net had become a chain of up to 12
+or 13 large buffers: the reset chain was the worst setup class after global routing (run r52)
+and after detailed routing (run r47), and the read select chain the worst after detailed
+routing of run r53.
 
 There are two modes, ``func`` and ``shift``, with the same uncertainties. In ``shift``
 ``scan_en`` is high and both clocks run at 10 ns.

@@ -43,7 +43,7 @@ report_step "global placement"
 # Build the scan enable tree by location, since repair_design takes minutes to chain buffers
 # along all 14,000 loads
 source flow/scan_enable.tcl
-source flow/reset_tree.tcl
+source flow/fanout_trees.tcl
 
 # Free scan_en while the flow repairs, so that its tree is buffered and timed like any other
 # net. Each sign-off mode holds it by case analysis again.

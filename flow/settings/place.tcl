@@ -19,14 +19,22 @@ set timing_reweight_overflow {64}
 set scan_enable_bin 8.0
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 
-# Core reset tree by location (flow/reset_tree.tcl): its drivers, and for each level from the
-# loads up, the bin size (um) and the buffer. On run r52 the repairs had chained up to 13
-# buffers from the synchronizer to the replay age matrices (1.5 ns at SS on the global route).
-set reset_tree_drivers {core_reset_n$_DFF_P_}
-set reset_tree_levels {
-    8.0 BUFx4_ASAP7_75t_L
-    32.0 BUFx12_ASAP7_75t_L
-    96.0 BUFx16f_ASAP7_75t_L
+# Fan-out trees by location (flow/fanout_trees.tcl): for each tree, its buffer name prefix, its
+# driver, and for each level from the loads up, the bin size (um) and the buffer. On run r52 the
+# repairs had chained up to 13 buffers from the core reset synchronizer to the replay age
+# matrices (1.5 ns at SS on the global route), and on run r53 12 from the dispatch read select
+# to the address lanes (-154.7 ps routed). The read select's loads are fewer and its paths
+# critical, so its tree has two levels of larger bins.
+set fanout_trees {
+    reset_tree {core_reset_n$_DFF_P_} {
+        8.0 BUFx4_ASAP7_75t_L
+        32.0 BUFx12_ASAP7_75t_L
+        96.0 BUFx16f_ASAP7_75t_L
+    }
+    select_tree {u_dispatch.read_select$_SDFF_PN0_} {
+        16.0 BUFx6f_ASAP7_75t_L
+        64.0 BUFx16f_ASAP7_75t_L
+    }
 }
 
 # Repair

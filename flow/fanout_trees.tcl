@@ -1,11 +1,14 @@
-# Core reset tree by location
+# Fan-out trees by location
 #
-# The synchronous core reset reaches about 9,900 gate inputs. Left to the repairs, its net
-# became a chain of up to 13 buffers from the synchronizer across the die (1.5 ns at SS on the
-# global route of run r52, the worst setup class there and on the routed run r47). This script
-# takes out the buffers below each root driver and drives the loads through a tree built by
-# location: each level puts one buffer at the centre of the loads in each square bin of the
-# core, from small bins at the loads to large ones near the root.
+# Wide fan-outs from one register, left to the repairs, become chains of large buffers across
+# the die: the synchronous core reset (about 9,900 gate inputs) took up to 13 buffers in series,
+# 1.5 ns at SS on the global route of run r52, and the dispatch read select (about 1,300
+# inputs) 12 buffers on the routed run r53, the worst setup class there at -154.7 ps. For each
+# driver in fanout_trees (flow/settings/place.tcl) this script takes out the buffers below the
+# driver's output and below any inverter that it reaches through buffers, and drives the loads
+# of each such net through a tree built by location: each level puts one buffer at the centre
+# of the loads in each square bin of the core, from small bins at the loads to large ones near
+# the root.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,14 +63,14 @@ proc sink_location {iterm} {
 }
 
 # Build the tree for one root net over its leaves
-proc build_tree {root leaves name} {
-    global block dbu core reset_tree_levels reset_tree_count
+proc build_tree {root leaves name levels} {
+    global block dbu core tree_buffer_count
     set sinks $leaves
     set level 0
-    foreach {bin_um master_name} $reset_tree_levels {
+    foreach {bin_um master_name} $levels {
         set master [[ord::get_db] findMaster $master_name]
         if {$master eq "NULL"} {
-            error "no cell $master_name for the reset tree"
+            error "no cell $master_name for the fan-out tree $name"
         }
         set bin [expr {round($bin_um * $dbu)}]
         set bins {}
@@ -107,7 +110,7 @@ proc build_tree {root leaves name} {
                 }
             }
             incr index
-            incr reset_tree_count
+            incr tree_buffer_count
         }
         set sinks $next
         incr level
@@ -119,11 +122,11 @@ proc build_tree {root leaves name} {
     return [llength $sinks]
 }
 
-set reset_tree_count 0
-foreach driver_name $reset_tree_drivers {
+foreach {prefix driver_name levels} $fanout_trees {
+    set tree_buffer_count 0
     set driver [$block findInst $driver_name]
     if {$driver eq "NULL"} {
-        error "no reset tree driver $driver_name"
+        error "no fan-out tree driver $driver_name"
     }
     set roots [list [[output_iterm $driver] getNet]]
     set index 0
@@ -152,10 +155,10 @@ foreach driver_name $reset_tree_drivers {
         incr removed_count [llength $removed_buffers]
         incr leaf_count [llength $leaves]
         if {[llength $leaves] > 0} {
-            set top [build_tree $root $leaves reset_tree_${index}]
-            puts "Reset tree root [$root getName]: [llength $leaves] loads, [llength $inverters] inverters, $top sinks on the root"
+            set top [build_tree $root $leaves ${prefix}_${index} $levels]
+            puts "Fan-out tree root [$root getName]: [llength $leaves] loads, [llength $inverters] inverters, $top sinks on the root"
         }
         incr index
     }
-    puts "Reset tree of $driver_name: $leaf_count loads, $removed_count buffers taken out, $reset_tree_count buffers placed"
+    puts "Fan-out tree of $driver_name: $leaf_count loads, $removed_count buffers taken out, $tree_buffer_count buffers placed"
 }
