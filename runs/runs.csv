@@ -60,3 +60,5 @@ r49,9ea3c3b,flow from placement with the core reset synchronizer near the die ce
 r50,4670033,global route from r49's clock tree database with the repairs on the calibrated resistance; detailed route stopped in its 4th iteration (28648 after the 3rd) tracking r49,4,0.0265,0.0,0.0030,0,28648,15225,,closure_pass.rst
 r51,1f1b99f,clock tree to detailed route with every other row cut in bands below the replay macros; detailed route still running at 3766 violations after its 7th iteration (74% at the north-east port hold buffers); figures at global route,4,-0.0881,-0.4528,0.0067,0,3766,15354,,closure_pass.rst
 r52,4c0a925,flow from an empty build folder with input capture taps in the clock tree; figures at global route; detailed route at 2 violations in its 53rd iteration when the session ended,4,-0.0440,-2.2674,0.0123,0,2,15201,,closure_pass.rst
+r53,1cbd2bb,flow from placement (r52's synthesis floorplan and grid) with the core reset tree by location to a detailed route of 28 iterations; routed timing from the flow's extraction,4,-0.1547,-21.9347,0.0091,0,1,15046,,closure_pass.rst
+r54,1cbd2bb,signoff run --record on r53's final database taken from the detailed route,4,-0.1547,-21.6,-0.0035,,1,15046,,closure_pass.rst

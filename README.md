@@ -11,9 +11,9 @@ register file on its own clock holds the enables, watermarks, status and counter
 The block is one flat level, `vlu`, built on ASAP7 at 800 MHz with 12 `fakeregfile_64x64`
 macros, by the project's own Yosys and OpenROAD scripts.
 
-![Routed layout of run r45, cells coloured by unit](runs/layout_r45.png)
+![Routed layout of run r53, cells coloured by unit](runs/layout_r53.png)
 
-The picture is the routed design of run r45 (runs/closure_pass.rst, commit a1763e0), drawn
+The picture is the routed design of run r53 (runs/closure_pass.rst, commit 1cbd2bb), drawn
 from its final database by `make routed-picture`: cells coloured by top-level unit, macros
 labelled by unit and bank, clock tree and repair buffers in grey tones. The white notches
 under the replay macros are the rows cut where their pins escape. Cells whose names lost
@@ -22,77 +22,59 @@ boundaries between units are approximate.
 
 ## Status
 
-The closure pass has been routed and judged once. Run r45 rebuilt the flow from an empty build
-folder at commit a1763e0 and routed it without violations, and run r47 judged its final
-database, taken from the detailed route before the post-route repair (`make final gds
-FINAL_FROM=8_route`), with a full `signoff run --record`. The verdict was **SIGNOFF FAIL**:
-setup and slew miss, and the die came out 13 um2 over the locked outline. The remaining items
-that failed were pending rows of the first pass under which nothing fails any more (hold,
-clock slew and IR drop), and those rows have been removed. The design is **not signed off**.
-signoff/pending lists each miss with its figure. The post-route repair of r45 (run r48) then
-routed through without violations, the first repair stage to do so, but its new route left
-setup at -166.1 ps and hold at -34.6 ps in the flow's extraction, so the final views now come
-from the detailed route by default. The cause of that loss has since been read: the repair's
-route took 162 clock nets whose pins it had not changed, and one of them put the replay bank
-registers 54 ps late (runs/closure_pass.rst). The repair stage now keeps clock nets' wires
-(commit f1fd170); it has not been run since.
+The design is **not signed off**. The latest routed build is run r53 (commit 1cbd2bb): the
+flow from placement on, with r52's synthesis, floorplan and grid, whose inputs had not changed,
+to a detailed route of 28 iterations that ended with one violation. Run r54 judged its final
+database with a full `signoff run --record`: **SIGNOFF FAIL**, with setup at -154.7 ps, hold at
+-3.5 ps at FF on 11 scan input endpoints, 240 slew pins, clock slew at TT of 86.4 ps on 18
+pins and the one M3 spacing violation failing, and 23 checks passing. The die now meets the
+locked outline (24,359.1 µm2). signoff/pending lists each miss with its figure and cause. The
+project's own checks (scan shift, reset in four states, SLVT share 6.42%, floorplan) pass on
+the same database. runs/signoff.csv holds r54's figures.
 
-Run r49 (commit 9ea3c3b) rebuilt the flow from placement with two changes from the reading of
-r45's routed paths: the core reset synchronizer held near the die centre, and the global-route
-repairs working on the layer resistance times 1.39. Its placement holds the frozen core (die
-196.128 by 124.200 µm, 24,359 µm2; `make check-floorplan` passes on it). Its global route
-ended at +1.0 ps setup and -8.0 ps hold on the heavier resistance, at 67% of the core, but its
-detailed route did not converge within the session: 66,036 violations after the first
-iteration against r45's 50,907, and iterations of 10 to 17 minutes at 300 to 700 violations,
-nearly all under the replay macros' pin edges. It was stopped, so r49 has no routed database,
-no routed timing and no sign-off run.
+r53 builds the synchronous core reset's fan-out by location (flow/fanout_trees.tcl): the
+repairs had made it a chain of up to 13 large buffers, the worst class after global routing in
+r52 and after detailed routing in r47. With the tree, global route ended at -44.0 ps with a TNS
+of -98 ps against r52's -2,267 ps, at 65% of the core, with 4,141 hold buffers against 4,525,
+and the detailed route converged in 17 iterations to one violation, which the 28-iteration cap
+left (r52's route had held two or three for three hours). Routed, setup is 110 ps worse than
+at global route. The worst class is now the dispatch read select's fan-out into the address
+lanes, the same chain disease. Commit 993ebe3 gives it a tree by location too; a global route
+made from its placement reads that path at +46.9 ps against -128.5 ps, but no run has taken it
+further than placement, so the figures below are r53's and r54's. The post-route repair
+(`make repair`) has not been run on r53's route.
 
-Run r50 (commit 4670033) took the global-route repairs back to the calibrated resistance on
-r49's clock tree database. Its global route ended at +26.5 ps setup and +3.0 ps hold, but its
-detailed route followed r49's (65,059, 28,461 and 28,648 violations after the first three
-iterations, against r45's 50,907, 15,446 and 14,824), so the factor was not the cause. Read net
-by net, the violations below the replay macros belong to the age matrices' own wiring, which
-packs the uncut columns beside the row cuts to 80 to 86% of their rows. Run r51 (commit 1f1b99f)
-cuts every other row in a band below each replay macro pair. After its first iteration it has
-818 violations in bank 0's box and 1,939 in bank 1's, against 3,204 and 3,931 for r50, but the
-same total (23,802 against 25,447 in the reports), now led by the north-east corner, where the
-hold buffers of the L1 response ports stand. The bands also cost the replay banks' timing: r51's
-global route ended at -88.1 ps. After seven iterations its detailed route had 3,766
-violations, as many as r49's, 74% of them in the north-east corner, and it had not finished
-when this was written (runs/closure_pass.rst). Run r52 (commit 4c0a925) gives the registers
-that capture inputs their own early clock buffers; the hold buffer pile at the north-east pins
-fell from 691 to 143, global route ended at -44.0 ps setup and +12.3 ps hold, and its detailed
-route reached 3 violations after 33 iterations but had not finished when the session ended.
-The figures below remain those of r45 and r47.
+Whole flow on this machine: placement 414 s, scan 13 s, clock tree 520 s, global route
+3,267 s, detailed route 7,184 s, final and GDS 28 s, sign-off 31 minutes; synthesis, floorplan
+and grid (r52's, rebuilt at the start of the session at commit b27bf90) took about 2 minutes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained hit throughput | 1 group a cycle | 1.000 group a cycle | bench in r47, a1763e0 |
+| Sustained hit throughput | 1 group a cycle | 1.000 group a cycle | bench in r54, 1cbd2bb |
 | Cache latency at full rate | up to 7 cycles | one request a cycle at latency 7 | bench `+test=long_latency`, f01, c67aa01 |
 | Fill notice to replayed request | at most 5 cycles | 3 cycles, 4 with the park bypass | bench `+test=fill_same_cycle`, f01, c67aa01 |
 | Size at first synthesis | about 50,000 cells | 59,484 logic cells at LANES = 4 | r01, 8ff67a8 |
-| Setup at SS, routed | met | **-59.6 ps**, 120 endpoints | r47, a1763e0 |
-| Hold at FF and TT, routed | met | +6.7 ps at FF, +18.6 ps at TT | r47, a1763e0 |
-| Slew | 320 ps | **208 pins over** at SS, up to 413 ps | r47, a1763e0 |
-| Clock slew at TT | at most 60 ps | 50.5 ps | r47, a1763e0 |
-| Port registers about the mean arrival | 62.5 ps (5%) | 40.7 ps at SS | r47, a1763e0 |
-| Power on the workload | no limit | 102.89 mW | r47, a1763e0 |
-| Static IR drop | at most 2.5% per rail | 0.78% on VDD, 0.75% on VSS | r47, a1763e0 |
-| Detailed route | no violation | 0 violations, 0 antenna violations | r45, a1763e0 |
-| Die area (locked goal) | 24,350 to 24,360 um2 | **24,373 um2** | r47, a1763e0 |
-| SLVT share | at most 28% of cells | 4.96% (`make check-vt`) | r47, a1763e0 |
-| No unknown control output after reset (Icarus) | none | none (`make check-reset-x`) | r47, a1763e0 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r47, a1763e0 |
-| Coverage | 90% of lines and branches | 100%, nothing uncovered | r47, a1763e0 |
+| Setup at SS, routed | met | **-154.7 ps**, 555 endpoints | r54, 1cbd2bb |
+| Hold at FF and TT, routed | met | **-3.5 ps** at FF, 11 endpoints | r54, 1cbd2bb |
+| Slew | 320 ps | **240 pins over** at SS, up to 409 ps | r54, 1cbd2bb |
+| Clock slew at TT | at most 60 ps | **86.4 ps**, 18 pins | r54, 1cbd2bb |
+| Port registers about the mean arrival | 62.5 ps (5%) | 49.4 ps (sign-off's port skew) | r54, 1cbd2bb |
+| Power on the workload | no limit | 103.08 mW | r54, 1cbd2bb |
+| Static IR drop | at most 2.5% per rail | 0.90% (6.27 mV), worst rail | r54, 1cbd2bb |
+| Detailed route | no violation | **1 violation** (M3 spacing), 0 antenna violations | r53, 1cbd2bb |
+| Die area (locked goal) | 24,350 to 24,360 um2 | 24,359.1 um2 | r54, 1cbd2bb |
+| SLVT share | at most 28% of cells | 6.42% (`make check-vt`) | r54, 1cbd2bb |
+| No unknown control output after reset (Icarus) | none | none (`make check-reset-x`) | r54, 1cbd2bb |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 23 and 107) | r54, 1cbd2bb |
+| Coverage | 90% of lines and branches | 100% (653 lines, 214 branches) | r54, 1cbd2bb |
 | Replay protocol (Murphi) | no error or deadlock | both models pass, both faulty variants fail | `make model`, df77783 |
 
-Passed in r47: lock, placement, size, structure, grid, design, macros, crossings, equiv, lvs,
-coverage, bench, power, parasitics, corners, rtl, routing, gatesim, drc (on 52 of 260
-windows), exceptions, constrained, sdc and mutants. The project's own checks (scan shift on
-the final netlist, reset in four states, SLVT share, floorplan) pass on the same database.
-The die grew because the floorplan sized the core from each netlist's area, and the netlist
-after the snapshot fix is 0.1% larger than the frozen one. The flow now holds the core at its
-frozen size (commit b37bee2), which no run has yet built.
+Passed in r54: lock, placement, size, grid, structure, design, crossings, equiv, lvs,
+parasitics, corners, rtl, macros, coverage, bench, power, ir, gatesim, drc (on 52 of 260
+windows), exceptions, constrained, sdc and mutants. The earlier routed run r47 (r45's route,
+commit a1763e0) read -59.6 ps setup, +6.7 ps hold at FF, 208 slew pins and 50.5 ps clock slew,
+with a die of 24,373 µm2; r54's setup is worse because of the read select chain above, and
+r45's route had been judged at 0 routing violations.
 
 The first full pass (r24, commit 88a0fc0, runs/first_full_pass.rst) had missed setup by
 148.6 ps, hold by 9.0 ps, slew on 3,128 pins, clock slew at 75.0 ps and IR drop at 3.78%.
@@ -101,8 +83,8 @@ The design is one flat level, so flat timing across a hierarchy does not apply.
 
 Closed: the specification and interface, the replay-protocol models, the full-size RTL at
 `LANES = 4`, the testbench with its twelve runs, the mutant and coverage checks (coverage in
-CI), the SDC for both modes, scan stitching with its shift simulation, global and detailed
-routing without overflow or violations, the GDS, the hand-off views' scripts, the kit update's
+CI), the SDC for both modes, scan stitching with its shift simulation, global routing without
+overflow, the GDS, the hand-off views' scripts, the kit update's
 scripts, and the function, logic, LVS, routing, placement, grid, macro and power checks of the
 sign-off command.
 
@@ -116,14 +98,14 @@ as a known defect.
 ## Closure work since the first full pass
 
 The closure work since the first full pass has these results, each first on a run of its own.
-r45 and r47 above are the first routed build and sign-off run with all of them.
+r45 and r47 (runs/closure_pass.rst) were the first routed build and sign-off run with all of them.
 
 | Class | Change | Result | Run, record |
 |---|---|---|---|
 | Parasitic correlation | flow layer RC fitted to the r20 extraction (`make rc-calibration`); then a fit on the critical nets and a stage-by-stage comparison of the worst paths | total signal-net C within 1% of the extraction; worst-100 slack gap from +116 to +67 ps. The critical-net fit gave +61 ps; three quarters of the rest is wire resistance, since detailed routing makes 2.1 times the global route's vias. No table meets the 15 ps aimed at, and the flow keeps the first table | runs/rc_calibration.rst |
 | Hold buffers | scan chains stitched again by clock leaf after the tree; write clocks lead by 80 ps | 6,355 to 3,026 hold buffers at the clock tree stage (r28 against r29); r26 inserted 1,385 there | r29, runs/hold_buffers.rst |
 | Clock slew | leaf repair in the clock tree stage | worst register clock slew at SS 65.8 to 49.0 ps (placement parasitics); the 75 ps at TT came from one 87 µm leaf | r30, runs/clock_tree.rst |
-| Static IR drop | upper mesh at 5.4 µm (M7, M8) and 10.8 µm (M9), wider macro straps | 0.79% and 0.85% on a copy of r24's routed database with the new grid, against 3.78% and 3.62% | runs/ir_drop.rst |
+| Static IR drop | at most 2.5% per rail | 0.90% (6.27 mV), worst rail | r54, 1cbd2bb |
 | Routing | global-route adjustments 0.50, 0.40 and 0.25 on M2 to M4 | r26's global-route stage stopped on GRT-0232; the first route's overflow rose from 32 to 376, nearly all on M6 (r34), so the flow is back at r19's adjustments | r26, r34, runs/closure_pass.rst |
 | Global-route passes | the hold repair runs inside an incremental route, and every incremental route allows the first route's overflow | at r19's adjustments, r37's last repair stopped on GRT-0232 after a second route from scratch; with the change (r38) the last setup repair began at +2.6 ps in func and ended at +40.3 ps | r37, r38, runs/closure_pass.rst |
 | Setup at SS | repairs at global route keep 50 ps of margin, slew margin 15% | r31's first global-route repair took the worst slack from -221.5 to +48.6 ps, 2 endpoints short of the margin | r31, runs/closure_pass.rst |
@@ -132,6 +114,8 @@ r45 and r47 above are the first routed build and sign-off run with all of them.
 | Function | snapshot fix, orphan rules settled in doc/interface.rst, tests for mutants 95 and 109; shortest legal resets on a captured load in the core_reset run; `make prove-mutants` and `make prove-premise` | mutant run f03: 29 of 30 and 19 of 20. Mutant 107 is proved unobservable for legal resets. Mutant 23 is proved unobservable given its premise, which `make prove-premise` proves on the whole unit given that each replay bank reads a ready entry, and that rule, with the age matrices' total order, on the replay queue alone (f04) | runs/function_checks.rst |
 | Kit update | `make kit-update` and its check | 168 banned cells; the frozen netlist holds 4,360 banned instances, 4,270 of them OAI22x1 | doc/specification.rst |
 | Kit-update ECO | `make eco` (swap, extract with the updated rules, repair, route), signoff/vlu_eco.toml, `make check-banned` and `make check-macros` | trial on r20: -183.4 ps at the new capacitance before the ECO, 4,360 cells swapped, -28.1 ps after the first repair round; no detailed route yet | r35, r36, runs/eco_trial.rst |
+| Fan-out trees | the core reset (1cbd2bb) and the dispatch read select (993ebe3) driven through buffer trees built by location at placement | reset: global-route TNS -2,267 to -98 ps, first setup repair ending at -23.0 against -76.8 ps, detailed route to one violation in 17 iterations (r53 against r52); read select: +46.9 against -128.5 ps on a global route from placement, not yet routed | r53, runs/closure_pass.rst |
+| Detailed-route cap | the route stops after 28 iterations and reports what is left (b27bf90) | r53's route ended after 7,184 s with one violation; a second router call after clearing the nets in violation rerouted the whole design on the platform's small example, so it is not used | r53, runs/closure_pass.rst |
 | Hand-off views | `make views` and `make check-views` | LEF, Liberty at SS, TT and FF, SDC per mode, netlist and SPEF written from r20 and held to the RTL ports | doc/integration.rst |
 
 Runs r26 and r31 rebuilt the flow with the changes above and stopped before a detailed route.
@@ -145,37 +129,28 @@ macro's pin edge and kept the setup margin in the last hold repair at global rou
 |---|---|
 | Placement, clock tree | -2.2 ps and +2.5 ps setup; port registers of `clk` -14.2 to +30.7 ps about the mean |
 | Global route | +38.4 ps setup, +11.9 ps hold, no cell over capacity, 65% of the core, 43 minutes |
-| Detailed route | 0 violations after 44 iterations, 153 minutes at 14 threads (50,907 after the first) |
+| Detailed route | no violation | **1 violation** (M3 spacing), 0 antenna violations | r53, 1cbd2bb |
 | Routed, flow extraction | -59.6 ps setup (120 endpoints), +6.9 ps hold, 322 slew pins; equal to sign-off's setup figure |
 | Whole flow to the routed database | 3 hours 48 minutes (13,671 s) |
 
 Open:
 
-- Setup at SS: -59.6 ps on r45's route. The worst class is the core reset's fan-out into the
-  replay age matrices' 4,032 pair flops, then the wakeup loop, which misses by 36.6 ps into
-  the replay read address against the 30 ps of margin aimed at. The post-route repair's first
-  pass on the same extraction reached +20.2 ps in the flow, but its routed result read
-  -166.1 ps (r48).
-- Slew: 208 pins over 320 ps at SS on r45's route, up to 413 ps, before the post-route repair.
-- Die area: 24,373 um2 on r45 against the locked 24,350 to 24,360 um2. The flow now holds the
-  frozen core (b37bee2). r49's placement has the frozen die, 24,359 µm2, but no sign-off run
-  has judged a database with it yet.
-- Detailed route convergence: r49 and r50 did not route at r45's pace from the same placement
-  and clock tree, whichever resistance the global-route repairs used. The density bands of r51
-  move the knot from below the replay macros to the north-east corner's port hold buffers
-  (691 hold buffers among 1,443 cells in 200 um2 at x 170-190, y 110-120 um, 441 of them on
-  `l1_rsp_data` paths) and cost 90 ps on
-  the replay banks' loops at global route. The factor's and the bands' effects on routed timing
-  are unmeasured.
-- Detailed routing took 153 minutes, twice the 75 minutes aimed at. The row cuts moved the
-  knot of violations about 8 um west rather than removing it: the wires of the age matrix and
-  select of replay bank 0 and the macro's pin wires meet south-west of the macro.
-- Hold buffers: 6,062 on r45 (3,083 at the clock tree, 2,979 at global route), against fewer
-  than 3,000 aimed at. 3,769 serve input ports, most of them `dsp_index` and `l1_rsp_data`,
-  whose capture registers clock about 30 ps after the register mean at the fast corner while
-  their inputs are constrained from 0 ps at the mean. Aiming those registers ahead of the mean
-  in the clock tree stage (trial r46) did not lower the count. r51 has 4,455 (411 at the clock
-  tree, 4,044 at global route).
+- Setup at SS: -154.7 ps on r53's route (r54), 555 endpoints. Worst is the dispatch read
+  select's fan-out into the address lanes, then the wakeup loop (-115.4 ps into the replay read
+  address, against the 30 ps of margin aimed at) and the age-matrix select (-81.2 ps). The
+  routed result reads about 110 ps worse than global route, as r45's did (98 ps). The read
+  select's tree by location (993ebe3) and the post-route repair on the routed parasitics are
+  the next steps; neither has run on a routed database.
+- Hold at FF: -3.5 ps on 11 scan input endpoints (`scan_in[13]` into a chain head).
+- Slew: 240 pins over 320 ps at SS on r53's route, up to 409 ps.
+- Clock slew at TT: 86.4 ps on 18 `u_merge.xbar_data` clock pins, against 50.5 ps on r45's
+  route; the cause has not been read.
+- Detailed route: the stage stops after 28 iterations (b27bf90). r53 ended with one M3
+  spacing violation beside a VSS shape, south-west of replay bank 1's low macro, after 7,184 s
+  at 14 threads; r52's route had held two or three such violations for three hours.
+- Hold buffers: 4,141 on r53 (2,284 at the clock tree, 1,857 at global route), against fewer
+  than 3,000 aimed at. The clock tree's input-port class grew from 977 to 1,453 buffers with
+  the reset tree, for a reason not yet read.
 - The post-route repair (`make repair`) routed through on r45 (r48, 108 minutes, no
   violation), but its route made routed setup worse (-59.6 to -166.1 ps, wakeup loop) and hold
   fail (-34.6 ps, 179 endpoints). The cause: 162 clock nets were routed again, and
