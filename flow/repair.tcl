@@ -33,7 +33,7 @@ if {$setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
     puts "Nothing to repair"
     write_db $build_dir/8_repair.odb
     report_step "write"
-    return
+    exit 0
 }
 
 # The pins of every net, with their cells and places, to find the nets that the repair
@@ -192,6 +192,10 @@ global_connect
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Keep the repaired database before routing, for a restart of the route alone
 write_db $build_dir/8_repair_placed.odb
+
+# The repairs above take the repair's threads; the router takes the route stage's, since its
+# first iteration visits the whole die as a first route does (r48: 91 minutes at 8 threads)
+set_thread_count $route_threads
 
 # Find any pin left without an access point now, in minutes, rather than late in the
 # route's first iteration
