@@ -62,3 +62,7 @@ r51,1f1b99f,clock tree to detailed route with every other row cut in bands below
 r52,4c0a925,flow from an empty build folder with input capture taps in the clock tree; figures at global route; detailed route at 2 violations in its 53rd iteration when the session ended,4,-0.0440,-2.2674,0.0123,0,2,15201,,closure_pass.rst
 r53,1cbd2bb,flow from placement (r52's synthesis floorplan and grid) with the core reset tree by location to a detailed route of 28 iterations; routed timing from the flow's extraction,4,-0.1547,-21.9347,0.0091,0,1,15046,,closure_pass.rst
 r54,1cbd2bb,signoff run --record on r53's final database taken from the detailed route,4,-0.1547,-21.6,-0.0035,,1,15046,,closure_pass.rst
+r55,a692b93,flow from placement (r52's synthesis floorplan and grid) with the read select tree by location to a detailed route of 28 iterations; routed timing from the flow's extraction,4,-0.1308,-22.0731,-0.0003,0,4,15158,,closure_pass.rst
+r56,a692b93,kit-update ECO on r53's final database to the repaired placement (stopped before the detailed route; estimated timing at the new capacitance),4,-0.0086,-0.0168,0.0120,,,,,eco_trial.rst
+r57,f7631ab,clock tree stage on r55's scan database with leaf buffers moved to their registers (trial),4,0.0007,0.0,0.0006,,,,,clock_tree.rst
+r58,839cd87,signoff run --record on r55's final database taken from the detailed route,4,-0.1308,-22.06,-0.0053,,4,15158,,closure_pass.rst
