@@ -11,70 +11,71 @@ register file on its own clock holds the enables, watermarks, status and counter
 The block is one flat level, `vlu`, built on ASAP7 at 800 MHz with 12 `fakeregfile_64x64`
 macros, by the project's own Yosys and OpenROAD scripts.
 
-![Routed layout of run r53, cells coloured by unit](runs/layout_r53.png)
+![Routed layout of run r55, cells coloured by unit](runs/layout_r55.png)
 
-The picture is the routed design of run r53 (runs/closure_pass.rst, commit 1cbd2bb), drawn
-from its final database by `make routed-picture`: cells coloured by top-level unit, macros
-labelled by unit and bank, clock tree and repair buffers in grey tones. The white notches
-under the replay macros are the rows cut where their pins escape. Cells whose names lost
-their hierarchy in synthesis take the unit of most of their neighbours in the netlist, so the
-boundaries between units are approximate.
+The picture is the routed design of run r55 (runs/closure_pass.rst, built with the flow of
+commit a692b93), drawn from its final database by `make routed-picture`: cells coloured by
+top-level unit, macros labelled by unit and bank, clock tree and repair buffers in grey tones.
+The white notches under the replay macros are the rows cut where their pins escape. Cells
+whose names lost their hierarchy in synthesis take the unit of most of their neighbours in the
+netlist, so the boundaries between units are approximate.
 
 ## Status
 
-The design is **not signed off**. The latest routed build is run r53 (commit 1cbd2bb): the
-flow from placement on, with r52's synthesis, floorplan and grid, whose inputs had not changed,
-to a detailed route of 28 iterations that ended with one violation. Run r54 judged its final
-database with a full `signoff run --record`: **SIGNOFF FAIL**, with setup at -154.7 ps, hold at
--3.5 ps at FF on 11 scan input endpoints, 240 slew pins, clock slew at TT of 86.4 ps on 18
-pins and the one M3 spacing violation failing, and 23 checks passing. The die now meets the
-locked outline (24,359.1 µm2). signoff/pending lists each miss with its figure and cause. The
-project's own checks (scan shift, reset in four states, SLVT share 6.42%, floorplan) pass on
-the same database. runs/signoff.csv holds r54's figures.
+The design is **not signed off**. The latest routed build is run r55: the flow of commit
+a692b93 (the core reset and the dispatch read select driven through buffer trees built by
+location) from placement on, with r52's synthesis, floorplan and grid, whose inputs had not
+changed, to a detailed route of 28 iterations that ended with four M3 spacing violations.
+Run r58 judged its final database with a full `signoff run --record` at commit 839cd87, whose
+flow differs from a692b93 only in the post-route repair stage: **SIGNOFF OPEN**, 24 checks
+pass and every failure lies under a row of signoff/pending. The misses are setup at -130.8 ps
+(581 endpoints, the replay wakeup loop and the age-matrix select), hold at -5.3 ps at FF (132
+endpoints, L1 response and scan inputs), 115 slew pins at SS, clock slew at TT of 81.3 ps on
+6 pins and the four M3 spacing violations. The project's own checks (scan shift, reset in four
+states, SLVT share 6.28%, floorplan) pass on the same database. runs/signoff.csv holds r58's
+figures.
 
-r53 builds the synchronous core reset's fan-out by location (flow/fanout_trees.tcl): the
-repairs had made it a chain of up to 13 large buffers, the worst class after global routing in
-r52 and after detailed routing in r47. With the tree, global route ended at -44.0 ps with a TNS
-of -98 ps against r52's -2,267 ps, at 65% of the core, with 4,141 hold buffers against 4,525,
-and the detailed route converged in 17 iterations to one violation, which the 28-iteration cap
-left (r52's route had held two or three for three hours). Routed, setup is 110 ps worse than
-at global route. The worst class is now the dispatch read select's fan-out into the address
-lanes, the same chain disease. Commit 993ebe3 gives it a tree by location too; a global route
-made from its placement reads that path at +46.9 ps against -128.5 ps, but no run has taken it
-further than placement, so the figures below are r53's and r54's. The post-route repair
-(`make repair`) has not been run on r53's route.
+The read select's tree took that path out of the routed misses (r53's worst class at
+-154.7 ps). Routed setup is still about 100 ps worse than at global route (-29.2 ps), on the
+wakeup loop and the age-matrix select, whose nets span each replay bank's half of the die.
+The post-route repair on r55's routed parasitics (run r59, `make repair`) reached +20.3 ps
+setup and +12.0 ps hold on its own estimate with 418 cells new or resized, and then routed the
+changed nets again; see below for where it stands. The clock tree stage now moves leaf buffers
+that stand far from their registers (commit f7631ab, the cause of the clock slew miss); that
+change has run only to the clock tree stage (r57).
 
-Whole flow on this machine: placement 414 s, scan 13 s, clock tree 520 s, global route
-3,267 s, detailed route 7,184 s, final and GDS 28 s, sign-off 31 minutes; synthesis, floorplan
-and grid (r52's, rebuilt at the start of the session at commit b27bf90) took about 2 minutes.
+Whole flow of r55 on this machine: placement 449 s, scan 14 s, clock tree 512 s, global route
+3,517 s, detailed route 6,474 s, final and GDS 24 s, routed extraction 162 s, sign-off 36
+minutes; synthesis, floorplan and grid (r52's) took about 2 minutes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained hit throughput | 1 group a cycle | 1.000 group a cycle | bench in r54, 1cbd2bb |
+| Sustained hit throughput | 1 group a cycle | 1.000 group a cycle | bench in r58, 839cd87 |
 | Cache latency at full rate | up to 7 cycles | one request a cycle at latency 7 | bench `+test=long_latency`, f01, c67aa01 |
 | Fill notice to replayed request | at most 5 cycles | 3 cycles, 4 with the park bypass | bench `+test=fill_same_cycle`, f01, c67aa01 |
 | Size at first synthesis | about 50,000 cells | 59,484 logic cells at LANES = 4 | r01, 8ff67a8 |
-| Setup at SS, routed | met | **-154.7 ps**, 555 endpoints | r54, 1cbd2bb |
-| Hold at FF and TT, routed | met | **-3.5 ps** at FF, 11 endpoints | r54, 1cbd2bb |
-| Slew | 320 ps | **240 pins over** at SS, up to 409 ps | r54, 1cbd2bb |
-| Clock slew at TT | at most 60 ps | **86.4 ps**, 18 pins | r54, 1cbd2bb |
-| Port registers about the mean arrival | 62.5 ps (5%) | 49.4 ps (sign-off's port skew) | r54, 1cbd2bb |
-| Power on the workload | no limit | 103.08 mW | r54, 1cbd2bb |
-| Static IR drop | at most 2.5% per rail | 0.90% (6.27 mV), worst rail | r54, 1cbd2bb |
-| Detailed route | no violation | **1 violation** (M3 spacing), 0 antenna violations | r53, 1cbd2bb |
-| Die area (locked goal) | 24,350 to 24,360 um2 | 24,359.1 um2 | r54, 1cbd2bb |
-| SLVT share | at most 28% of cells | 6.42% (`make check-vt`) | r54, 1cbd2bb |
-| No unknown control output after reset (Icarus) | none | none (`make check-reset-x`) | r54, 1cbd2bb |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 23 and 107) | r54, 1cbd2bb |
-| Coverage | 90% of lines and branches | 100% (653 lines, 214 branches) | r54, 1cbd2bb |
+| Setup at SS, routed | met | **-130.8 ps**, 581 endpoints | r58, 839cd87 (r55's route) |
+| Hold at FF and TT, routed | met | **-5.3 ps** at FF, 132 endpoints | r58, 839cd87 |
+| Slew | 320 ps | **115 pins over** at SS, up to 512 ps | r58, 839cd87 |
+| Clock slew at TT | at most 60 ps | **81.3 ps**, 6 pins | r58, 839cd87 |
+| Port registers about the mean arrival | 62.5 ps (5%) | 61.6 ps (sign-off's port skew; 49.4 ps in r54) | r58, 839cd87 |
+| Power on the workload | no limit | 103.24 mW | r58, 839cd87 |
+| Static IR drop | at most 2.5% per rail | 0.91% (6.34 mV), worst rail | r58, 839cd87 |
+| Detailed route | no violation | **4 violations** (M3 spacing), 0 antenna violations | r55, a692b93 |
+| Die area (locked goal) | 24,350 to 24,360 um2 | 24,359.1 um2 | r58, 839cd87 |
+| SLVT share | at most 28% of cells | 6.28% (`make check-vt`) | r55's final database |
+| No unknown control output after reset (Icarus) | none | none (`make check-reset-x`) | at 839cd87 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 23 and 107) | r58, 839cd87 |
+| Coverage | 90% of lines and branches | 100% | r58, 839cd87 |
 | Replay protocol (Murphi) | no error or deadlock | both models pass, both faulty variants fail | `make model`, df77783 |
 
-Passed in r54: lock, placement, size, grid, structure, design, crossings, equiv, lvs,
-parasitics, corners, rtl, macros, coverage, bench, power, ir, gatesim, drc (on 52 of 260
-windows), exceptions, constrained, sdc and mutants. The earlier routed run r47 (r45's route,
+Passed in r58: lock, placement, size, structure, grid, design, crossings, macros, equiv, lvs,
+parasitics, corners, bench, coverage, power, rtl, ir, drc (on 52 of 260 windows), gatesim,
+exceptions, constrained, sdc, mutants and goals. The earlier routed run r47 (r45's route,
 commit a1763e0) read -59.6 ps setup, +6.7 ps hold at FF, 208 slew pins and 50.5 ps clock slew,
-with a die of 24,373 µm2; r54's setup is worse because of the read select chain above, and
-r45's route had been judged at 0 routing violations.
+with a die of 24,373 µm2 and no routing violation; r54 (r53's route) read -154.7 ps on the
+read select chain that r55's tree removed. The port registers of `clk` read 61.6 ps from the
+mean in r58, within the 62.5 ps limit but close to it.
 
 The first full pass (r24, commit 88a0fc0, runs/first_full_pass.rst) had missed setup by
 148.6 ps, hold by 9.0 ps, slew on 3,128 pins, clock slew at 75.0 ps and IR drop at 3.78%.
@@ -105,7 +106,8 @@ r45 and r47 (runs/closure_pass.rst) were the first routed build and sign-off run
 | Parasitic correlation | flow layer RC fitted to the r20 extraction (`make rc-calibration`); then a fit on the critical nets and a stage-by-stage comparison of the worst paths | total signal-net C within 1% of the extraction; worst-100 slack gap from +116 to +67 ps. The critical-net fit gave +61 ps; three quarters of the rest is wire resistance, since detailed routing makes 2.1 times the global route's vias. No table meets the 15 ps aimed at, and the flow keeps the first table | runs/rc_calibration.rst |
 | Hold buffers | scan chains stitched again by clock leaf after the tree; write clocks lead by 80 ps | 6,355 to 3,026 hold buffers at the clock tree stage (r28 against r29); r26 inserted 1,385 there | r29, runs/hold_buffers.rst |
 | Clock slew | leaf repair in the clock tree stage | worst register clock slew at SS 65.8 to 49.0 ps (placement parasitics); the 75 ps at TT came from one 87 µm leaf | r30, runs/clock_tree.rst |
-| Static IR drop | at most 2.5% per rail | 0.90% (6.27 mV), worst rail | r54, 1cbd2bb |
+| Clock slew | leaf buffers more than 25 µm from their farthest register moved to the registers' median (f7631ab) | r58's 81.3 ps at TT sat on a crossbar leaf 31 to 46 µm from its buffer; at the clock tree stage 34 leaves moved, their farthest register from 57.3 to 29.5 µm; not routed | r57, runs/clock_tree.rst |
+| Static IR drop | at most 2.5% per rail | 0.91% (6.34 mV), worst rail | r58, 839cd87 |
 | Routing | global-route adjustments 0.50, 0.40 and 0.25 on M2 to M4 | r26's global-route stage stopped on GRT-0232; the first route's overflow rose from 32 to 376, nearly all on M6 (r34), so the flow is back at r19's adjustments | r26, r34, runs/closure_pass.rst |
 | Global-route passes | the hold repair runs inside an incremental route, and every incremental route allows the first route's overflow | at r19's adjustments, r37's last repair stopped on GRT-0232 after a second route from scratch; with the change (r38) the last setup repair began at +2.6 ps in func and ended at +40.3 ps | r37, r38, runs/closure_pass.rst |
 | Setup at SS | repairs at global route keep 50 ps of margin, slew margin 15% | r31's first global-route repair took the worst slack from -221.5 to +48.6 ps, 2 endpoints short of the margin | r31, runs/closure_pass.rst |
@@ -114,7 +116,7 @@ r45 and r47 (runs/closure_pass.rst) were the first routed build and sign-off run
 | Function | snapshot fix, orphan rules settled in doc/interface.rst, tests for mutants 95 and 109; shortest legal resets on a captured load in the core_reset run; `make prove-mutants` and `make prove-premise` | mutant run f03: 29 of 30 and 19 of 20. Mutant 107 is proved unobservable for legal resets. Mutant 23 is proved unobservable given its premise, which `make prove-premise` proves on the whole unit given that each replay bank reads a ready entry, and that rule, with the age matrices' total order, on the replay queue alone (f04) | runs/function_checks.rst |
 | Kit update | `make kit-update` and its check | 168 banned cells; the frozen netlist holds 4,360 banned instances, 4,270 of them OAI22x1 | doc/specification.rst |
 | Kit-update ECO | `make eco` (swap, extract with the updated rules, repair, route), signoff/vlu_eco.toml, `make check-banned` and `make check-macros` | trial on r20: -183.4 ps at the new capacitance before the ECO, 4,360 cells swapped, -28.1 ps after the first repair round; no detailed route yet | r35, r36, runs/eco_trial.rst |
-| Fan-out trees | the core reset (1cbd2bb) and the dispatch read select (993ebe3) driven through buffer trees built by location at placement | reset: global-route TNS -2,267 to -98 ps, first setup repair ending at -23.0 against -76.8 ps, detailed route to one violation in 17 iterations (r53 against r52); read select: +46.9 against -128.5 ps on a global route from placement, not yet routed | r53, runs/closure_pass.rst |
+| Fan-out trees | the core reset (1cbd2bb) and the dispatch read select (993ebe3) driven through buffer trees built by location at placement | reset: global-route TNS -2,267 to -98 ps, first setup repair ending at -23.0 against -76.8 ps, detailed route to one violation in 17 iterations (r53 against r52); read select: routed in r55, it left the misses, where it had been r53's worst class at -154.7 ps | r53, r55, runs/closure_pass.rst |
 | Detailed-route cap | the route stops after 28 iterations and reports what is left (b27bf90) | r53's route ended after 7,184 s with one violation; a second router call after clearing the nets in violation rerouted the whole design on the platform's small example, so it is not used | r53, runs/closure_pass.rst |
 | Hand-off views | `make views` and `make check-views` | LEF, Liberty at SS, TT and FF, SDC per mode, netlist and SPEF written from r20 and held to the RTL ports | doc/integration.rst |
 
@@ -129,38 +131,36 @@ macro's pin edge and kept the setup margin in the last hold repair at global rou
 |---|---|
 | Placement, clock tree | -2.2 ps and +2.5 ps setup; port registers of `clk` -14.2 to +30.7 ps about the mean |
 | Global route | +38.4 ps setup, +11.9 ps hold, no cell over capacity, 65% of the core, 43 minutes |
-| Detailed route | no violation | **1 violation** (M3 spacing), 0 antenna violations | r53, 1cbd2bb |
+| Detailed route | no violation after 44 iterations, 158 minutes at 14 threads |
 | Routed, flow extraction | -59.6 ps setup (120 endpoints), +6.9 ps hold, 322 slew pins; equal to sign-off's setup figure |
 | Whole flow to the routed database | 3 hours 48 minutes (13,671 s) |
 
 Open:
 
-- Setup at SS: -154.7 ps on r53's route (r54), 555 endpoints. Worst is the dispatch read
-  select's fan-out into the address lanes, then the wakeup loop (-115.4 ps into the replay read
-  address, against the 30 ps of margin aimed at) and the age-matrix select (-81.2 ps). The
-  routed result reads about 110 ps worse than global route, as r45's did (98 ps). The read
-  select's tree by location (993ebe3) and the post-route repair on the routed parasitics are
-  the next steps; neither has run on a routed database.
-- Hold at FF: -3.5 ps on 11 scan input endpoints (`scan_in[13]` into a chain head).
-- Slew: 240 pins over 320 ps at SS on r53's route, up to 409 ps.
-- Clock slew at TT: 86.4 ps on 18 `u_merge.xbar_data` clock pins, against 50.5 ps on r45's
-  route; the cause has not been read.
-- Detailed route: the stage stops after 28 iterations (b27bf90). r53 ended with one M3
-  spacing violation beside a VSS shape, south-west of replay bank 1's low macro, after 7,184 s
-  at 14 threads; r52's route had held two or three such violations for three hours.
-- Hold buffers: 4,141 on r53 (2,284 at the clock tree, 1,857 at global route), against fewer
-  than 3,000 aimed at. The clock tree's input-port class grew from 977 to 1,453 buffers with
-  the reset tree, for a reason not yet read.
-- The post-route repair (`make repair`) routed through on r45 (r48, 108 minutes, no
-  violation), but its route made routed setup worse (-59.6 to -166.1 ps, wakeup loop) and hold
-  fail (-34.6 ps, 179 endpoints). The cause: 162 clock nets were routed again, and
-  `clknet_2_1_0_clk_regs` came back with 55.8 fF against 42.5 fF and put the replay bank
-  registers under it 54 ps late. The stage now keeps clock nets' wires and routes the changed
-  nets on the flow's layers (f1fd170). Run on r45's route up to its detailed route, it changed
-  868 nets, 5 of them clock leaves of resized registers, and cleared 122 nets at worker edges
-  with every other clock net kept; its route has not been run since. The kit-update ECO's repair
-  now clears the same worker-edge nets before its route (flow/worker_edges.tcl). `make final` takes the detailed
-  route unless `FINAL_FROM=8_repair` is given.
+- Setup at SS: -130.8 ps on r55's route (r58), 581 endpoints, all on the replay wakeup loop
+  (`fill_copy_mshr` into `in_flight` and `ready`, `fill_mshr` into the replay read address)
+  and the age-matrix select (`ready` into `older_than`, -84.8 ps). Global route had read
+  -29.2 ps; routed setup reads about 100 ps worse, as on r45 (98 ps) and r53 (110 ps), on the
+  long fan-out wires of each replay bank's half of the die. The post-route repair on the
+  routed parasitics (r59) is the step in progress; if its new route does not keep its
+  estimate, the next steps are placement regions that hold each bank's compare, ready and
+  select logic between its two macros, or the RTL restructure that the closure work allows.
+- Hold at FF: -5.3 ps on 132 endpoints (L1 response and scan inputs); the flow's extraction
+  of the same route read -0.3 ps on one endpoint, a difference whose cause has not been read.
+  Global route had ended at -12.3 ps inside the probe queue, where the last hold repair stops
+  at the 50 ps setup margin.
+- Slew: 115 pins over 320 ps at SS on r55's route, up to 512 ps.
+- Clock slew at TT: 81.3 ps on 6 `u_merge.xbar_data` clock pins. The cause is read: the
+  crossbar leaf's buffer stands at its dummy load, 31 to 46 µm from its six registers. Commit
+  f7631ab moves such buffers to their registers in the clock tree stage; routed, not yet.
+- Detailed route: the stage stops after 28 iterations (b27bf90). r55 ended with four M3
+  spacing violations, three of them against the lower edges of two replay macros, after
+  6,474 s at 14 threads, against the 75 minutes aimed at.
+- Hold buffers: 2,242 at r55's clock tree stage and 1,878 at its global route, against fewer
+  than 3,000 aimed at. The clock tree's input-port class had grown from 977 to 1,453 buffers
+  with the reset tree (r53), for a reason not yet read.
+- The port registers of `clk` read 61.6 ps from the mean in r58 against 62.5 ps (49.4 ps in
+  r54); the cause of the rise has not been read.
 - Mutants 23 and 107 survive. Each step of the proof for mutant 23 now has its own proof: the
   merge miter given the premise, the premise on the whole unit given that each replay bank
   reads a ready entry, and that rule with the age order on the replay queue alone
@@ -176,8 +176,11 @@ Open:
   above); its routed result is not known.
 - Sign-off adds the specification's 1.5 mW to each macro's own Liberty power, which makes 72 of
   the block's 102 mW.
-- The kit-update ECO (`vlu_eco`) has not run under make or been routed, and release 1.0 is not
-  made.
+- The kit-update ECO (`vlu_eco`) has not been routed, and release 1.0 is not made. Its
+  stages ran on r53's final database to the repaired placement (r56, runs/eco_trial.rst): at
+  the new capacitance the design read -188.7 ps, and the repair on the routed parasitics
+  brought it to -8.6 ps on its own estimate with 262 cells added and 420 resized, leaving
+  17,607 nets to route again.
 - The known weaknesses listed in doc/specification.rst.
 
 ## Using the repository
