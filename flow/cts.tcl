@@ -372,6 +372,85 @@ for {set round 0} {$round < $port_rounds} {incr round} {
     }
 }
 
+# Move each leaf buffer whose registers lie far from it to their median, with its dummy loads.
+# The leaf moves above take registers off a leaf without moving its buffer, and the tree
+# builder's buffer can sit at the middle of a group that has since left it: in r53 a leaf of
+# u_xbar.g_bank[0] drove six registers 36 to 46 um away, and their clock pins read 86.4 ps of
+# slew at TT routed, against 43.6 ps at most on the placement estimate here. Only nets whose
+# loads are all register clock pins and dummy loads are moved, so the clock gates' and the
+# macros' taps keep their feeds.
+proc leaf_span {x y points} {
+    global dbu
+    set span 0.0
+    foreach point $points {
+        lassign $point px py
+        set span [expr {max($span, (abs($px - $x) + abs($py - $y)) / double($dbu))}]
+    }
+    return $span
+}
+proc median {values} {
+    set values [lsort -integer $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+set recentred 0
+set spans_before {}
+set spans_after {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    set points {}
+    set dummies {}
+    set other 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[register_clock_pin $iterm]} {
+            lappend points [$iterm getAvgXY]
+        } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+            lappend dummies [$iterm getInst]
+        } else {
+            set other 1
+        }
+    }
+    if {$driver eq "NULL" || $other || [llength $points] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set driver_pin [$driver findITerm Y]
+    lassign [$driver_pin getAvgXY] ok driver_x driver_y
+    set points [lmap point $points {lrange $point 1 2}]
+    set before [leaf_span $driver_x $driver_y $points]
+    if {$before <= $leaf_recentre_span} {
+        continue
+    }
+    set x [median [lmap point $points {lindex $point 0}]]
+    set y [median [lmap point $points {lindex $point 1}]]
+    set after [leaf_span $x $y $points]
+    if {$after > $before - $leaf_recentre_gain} {
+        continue
+    }
+    # Keep the buffer's output pin where the median is: shift its origin by the pin's offset
+    lassign [$driver getLocation] origin_x origin_y
+    set new_x [expr {$origin_x + $x - $driver_x}]
+    set new_y [expr {$origin_y + $y - $driver_y}]
+    $driver setLocation $new_x $new_y
+    $driver setPlacementStatus PLACED
+    foreach dummy $dummies {
+        $dummy setLocation $new_x $new_y
+        $dummy setPlacementStatus PLACED
+    }
+    lappend spans_before $before
+    lappend spans_after $after
+    incr recentred
+}
+if {$recentred > 0} {
+    puts [format "Moved %d leaf buffers to their registers' median: farthest register %.1f um at most before, %.1f um after" \
+        $recentred [tcl::mathfunc::max {*}$spans_before] [tcl::mathfunc::max {*}$spans_after]]
+} else {
+    puts "Moved 0 leaf buffers to their registers' median"
+}
+
 # Report the port registers, the gated groups and the clock pin slew
 estimate_parasitics -placement
 set mean [mean_register_arrival clk]

@@ -164,3 +164,55 @@ Not checked: the repair and hold figures of r30, which was stopped during its ho
 endpoints before repair rose by 240 against r28. The change was taken together with the scan
 restitching of runs/hold_buffers.rst, and run r26 gives their joint hold buffer count. The routed slew and port spread come only with the next
 full flow and sign-off run.
+
+Leaf buffers moved to their registers (r57)
+-------------------------------------------
+
+The sign-off run r54 (r53's route) failed the clock slew limit at TT again: 86.4 ps against
+60 ps at ``u_merge.xbar_data[41]``, 18 of 14,042 sinks over. Its leaf was read on r53's final
+database with the flow's extraction (a scratch session at SS, since the flow loads SS and FF
+only):
+
+.. code-block:: text
+
+   clknet_3_5_0_u_xbar.g_bank[0].gated_clk   BUFx12 at (63, 58), 7 loads, 18.1 fF of wire
+     clkload500 (dummy load)   (63, 58)
+     u_merge.xbar_data[28]     (88, 45)      u_merge.xbar_data[56]   (95, 51)
+     u_merge.xbar_data[41]     (99, 47)      u_merge.xbar_data[58]   (94, 51)
+     u_merge.xbar_data[47]     (87, 51)      u_merge.xbar_data[59]   (99, 52)
+   slew at SS: 31.3 ps at the buffer's output, 91.1 ps at xbar_data[41]
+
+The six registers lie within 12 µm of each other, but 31 to 46 µm from their buffer, which
+stands at its dummy load. The leaf repair did not move them: xbar_data[41] lies 46 µm from its
+buffer, beyond the 40 µm reach, but no leaf of its own tree within reach has an arrival close
+enough, and the others are inside the reach. The clock tree stage's own estimate gave 43.6 ps
+at SS for the worst clock pin, so the placement estimate of a leaf wire under-reads the routed
+one by about half.
+
+The stage now moves such buffers instead (``flow/cts.tcl``, after the port register rounds,
+settings ``leaf_recentre_span`` 25 µm and ``leaf_recentre_gain`` 5 µm): a leaf net whose loads
+are all register clock pins and dummy loads, and whose farthest register lies more than 25 µm
+from its buffer's output pin, gets its buffer and dummy loads moved to the registers' median,
+when that shortens the farthest reach by at least 5 µm. Nets with a clock gate, a macro pin or
+a tap buffer among their loads are left, so that the taps steered earlier in the stage keep
+their feeds.
+
+Run r57 is the clock tree stage at this change, on r55's scan database (4 threads, in a
+separate build folder), against r55's own clock tree stage at commit a692b93:
+
+=================================================  ==============  ==============
+Clock tree stage, placement parasitics             r55             r57
+=================================================  ==============  ==============
+Leaf buffers moved                                 --              34
+Farthest register of a moved leaf                  57.3 um         29.5 um
+Clock nets with a load beyond 30 um, 40 um         120, 41         102, 28
+Worst register clock pin slew at SS                43.6 ps         42.0 ps
+Port registers of clk from the mean                -17.6 to        -17.6 to
+                                                   +24.8 ps        +24.8 ps
+Hold buffers                                       2,242           2,294
+Setup, hold at the end of the stage                +1.5, +1.7 ps   +0.7, +0.6 ps
+=================================================  ==============  ==============
+
+The nets still beyond 40 µm are trunk and branch nets that drive buffers, inverters, clock
+gates and tap buffers, not registers. The routed clock slew at TT is not known until a route
+and a sign-off run take this change; r57 went no further than the clock tree stage.

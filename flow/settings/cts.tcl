@@ -50,6 +50,11 @@ set gate_tap_tolerance 10.0
 set leaf_reach 40.0
 set leaf_slew_limit 50.0
 
+# A leaf buffer whose farthest register lies more than the span (um) from it moves to its
+# registers' median when that shortens the farthest reach by at least the gain (um)
+set leaf_recentre_span 25.0
+set leaf_recentre_gain 5.0
+
 # Cost of a leaf's distance (ps per µm) against its arrival error, and the registers that one
 # leaf may take in each round
 set leaf_distance_cost 0.5
