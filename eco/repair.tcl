@@ -284,7 +284,7 @@ write_db $build_dir/2_repair_placed.odb
 report_step "write placed"
 if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
     puts "Stopped before the detailed route"
-    return
+    exit 0
 }
 
 # The router can stop on a pin that has lost its access point beside a new or moved cell

@@ -33,7 +33,7 @@ if {$setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
     puts "Nothing to repair"
     write_db $build_dir/8_repair.odb
     report_step "write"
-    return
+    exit 0
 }
 
 # The pins of every net, with their cells and places, to find the nets that the repair
