@@ -187,3 +187,45 @@ rewritten, and is not counted. Run r36 did not reach its global route, so the re
 its second round, its marking of the nets for the incremental route and its check of the
 global route has not run in one session. Its pieces ran separately: the reconnection in r35, and
 the nets made anew in r35's second session. The cost of the DRT-1231 restarts is unknown.
+
+ECO on r53's final database, to the repaired placement (r56)
+-------------------------------------------------------------
+
+Run r56 took the ECO stages, as committed at a692b93, through the repair on r53's final
+database (the route that sign-off run r54 judged), in a scratch build folder at 4 threads,
+with ``ECO_ROUTE=0`` so that the repair stage stops before its detailed route. The kit update
+was made from r53's DEF into a scratch folder and its check passed (168 cells banned; signal
+wire factor 1.071193, clock wire factor 1.087402). The stage ended with a Tcl error at the
+stop (a top-level ``return``; both repair stages now ``exit 0`` there) after writing its
+placed database.
+
+.. code-block:: text
+
+   Banned instances in the frozen design: 4353
+     OAI22x1 L 4220, SL 32; AOI211x1 L 56, SL 16; AOI22x1 L 23, SL 2; AOI221x1 L 2, SL 2
+   Cells new, swapped or moved: 8706; nets cleared: 11673
+   Timing before: 1021 setup and 0 hold endpoints, 302 slew and 0 capacitance violations
+     setup -188.7 ps, TNS -47.3 ns; hold +9.0 ps
+   [INFO RSZ-0038] Inserted 206 buffers in 199 nets.
+   [INFO RSZ-0051] Resized 436 instances: 137 up, 0 up match, 0 down, 299 VT
+   [INFO RSZ-0049] Cloned 24 instances.
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   Timing first: 19 setup and 0 hold endpoints, 57 slew and 0 capacitance violations
+     setup -36.0 ps, TNS -312.6 ps; hold +12.0 ps
+   [INFO RSZ-0051] Resized 71 instances: 35 up, 0 up match, 0 down, 36 VT
+   [INFO RSZ-0049] Cloned 16 instances.
+   Timing after: 3 setup and 0 hold endpoints, 57 slew and 0 capacitance violations
+     setup -8.6 ps, TNS -16.8 ps; hold +12.0 ps
+   Repair cells: 262 added, 0 removed, 420 resized, 0 moved
+   Nets changed by the repair: 1851
+   Nets cleared for a wire end on a worker edge over a pin: 120 (clock nets left as routed: 2028)
+   Nets made anew: 4615
+   Nets to route again: 17607
+
+The figures after each round time the unchanged nets on the carried SPEF and the new ones
+without wires, so they are estimates. On the routed parasitics of the frozen route the repair
+took the design at the new capacitance from -188.7 ps to -8.6 ps with 262 cells added and 420
+resized, against r35's 4,232 cells on r20 (whose repair paid most of its cells for the hold
+margin). Times: extraction of the frozen database 218 s (3.7 GB), swap 11 s, repair to the
+placed database 1,488 s (7.6 GB). The detailed route of the 17,607 nets was not run, because
+the main design's route needed the memory.
