@@ -66,3 +66,4 @@ r55,a692b93,flow from placement (r52's synthesis floorplan and grid) with the re
 r56,a692b93,kit-update ECO on r53's final database to the repaired placement (stopped before the detailed route; estimated timing at the new capacitance),4,-0.0086,-0.0168,0.0120,,,,,eco_trial.rst
 r57,f7631ab,clock tree stage on r55's scan database with leaf buffers moved to their registers (trial),4,0.0007,0.0,0.0006,,,,,clock_tree.rst
 r58,839cd87,signoff run --record on r55's final database taken from the detailed route,4,-0.1308,-22.06,-0.0053,,4,15158,,closure_pass.rst
+r59,839cd87,post-route repair of r55's route (estimate +20.3 ps setup and +12.0 ps hold before its route; route stopped in its 8th iteration at about 2572 violations),4,0.0203,0.0,0.0120,,2572,,,closure_pass.rst

@@ -39,8 +39,10 @@ The read select's tree took that path out of the routed misses (r53's worst clas
 -154.7 ps). Routed setup is still about 100 ps worse than at global route (-29.2 ps), on the
 wakeup loop and the age-matrix select, whose nets span each replay bank's half of the die.
 The post-route repair on r55's routed parasitics (run r59, `make repair`) reached +20.3 ps
-setup and +12.0 ps hold on its own estimate with 418 cells new or resized, and then routed the
-changed nets again; see below for where it stands. The clock tree stage now moves leaf buffers
+setup and +12.0 ps hold on its own estimate with 418 cells new or resized, but its route of
+the 1,349 changed and cleared nets over the existing route did not converge (29,277
+violations after the first iteration, 2,608 after the seventh) and was stopped after 75
+minutes, so no routed figure of it exists. The clock tree stage now moves leaf buffers
 that stand far from their registers (commit f7631ab, the cause of the clock slew miss); that
 change has run only to the clock tree stage (r57).
 
@@ -142,9 +144,10 @@ Open:
   and the age-matrix select (`ready` into `older_than`, -84.8 ps). Global route had read
   -29.2 ps; routed setup reads about 100 ps worse, as on r45 (98 ps) and r53 (110 ps), on the
   long fan-out wires of each replay bank's half of the die. The post-route repair on the
-  routed parasitics (r59) is the step in progress; if its new route does not keep its
-  estimate, the next steps are placement regions that hold each bank's compare, ready and
-  select logic between its two macros, or the RTL restructure that the closure work allows.
+  routed parasitics (r59) estimated +20.3 ps, but its route did not converge and was
+  stopped. The next steps are to read where that route stalls and fix it, placement regions
+  that hold each bank's compare, ready and select logic between its two macros, or the RTL
+  restructure that the closure work allows.
 - Hold at FF: -5.3 ps on 132 endpoints (L1 response and scan inputs); the flow's extraction
   of the same route read -0.3 ps on one endpoint, a difference whose cause has not been read.
   Global route had ended at -12.3 ps inside the probe queue, where the last hold repair stops
