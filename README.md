@@ -145,7 +145,8 @@ Open:
   -29.2 ps; routed setup reads about 100 ps worse, as on r45 (98 ps) and r53 (110 ps), on the
   long fan-out wires of each replay bank's half of the die. The post-route repair on the
   routed parasitics (r59) estimated +20.3 ps, but its route did not converge and was
-  stopped. The next steps are to read where that route stalls and fix it, placement regions
+  stopped; 84% of what it left lay in three 10 µm bins below replay bank 1's macros, the place
+  of r53's and r55's last violations. The next steps are to clear that band, placement regions
   that hold each bank's compare, ready and select logic between its two macros, or the RTL
   restructure that the closure work allows.
 - Hold at FF: -5.3 ps on 132 endpoints (L1 response and scan inputs); the flow's extraction
