@@ -179,11 +179,13 @@ the head-valid flop of the request queue ANDed with a probe credit formed from f
 no input port is in its path. Once ``l1_req_valid`` is high, it and the line hold until the
 cache accepts the request with ``l1_req_ready``. Requests can be accepted in consecutive
 cycles. A request that replays a parked group goes ahead of any new request that has not yet
-entered the request queue. To keep that order without waiting for the wakeup compare, a new
-request does not take the last free place of the queue in a cycle in which a woken group is
-waiting or a fill notice, registered in the cycle before, is being compared, even if that
-notice wakes nothing. The request queue holds three requests, so while ``l1_req_ready``
-is low at most three requests wait in it, in the order in which they will be sent.
+entered the request queue. A new request that enters the request queue in the cycle in which a
+replay is selected goes ahead of that replay. To keep that order without waiting for the wakeup
+compare, a new request does not take the last free place of the queue in a cycle in which a
+woken group is waiting or a fill notice, registered in the cycle before, is being compared,
+even if that notice wakes nothing. The request queue holds three requests, so while
+``l1_req_ready`` is low at most three requests wait in it, in the order in which they will be
+sent.
 
 A request is outstanding from the cycle in which it is accepted through the cycle in which
 its response arrives. The probe credit holds ``l1_req_valid`` low while 8 earlier requests are
@@ -351,7 +353,8 @@ sets no error. Read-back of ``CTRL`` and ``WMARK`` shows a write from the next a
 ``CNT_EN`` = 0 holds all counters. The counters count while ``CNT_EN`` is 1 as seen by the
 core, wrap at 2^32, and are cleared by a core reset. A response with no outstanding request is
 not counted in ``HITS`` or ``MISSES``. ``FILLS`` counts each fill notice received outside reset,
-including one that wakes no group.
+including one that wakes no group. After a core reset the counters count nothing until the
+first configuration transfer has landed.
 
 Clock-domain crossings
 ----------------------
@@ -364,6 +367,9 @@ registers held at one time, and it may skip intermediate values of a quick serie
 ``STATUS`` and the counters reach ``pclk`` as snapshots. Every field of one snapshot comes
 from the same ``clk`` cycle, and a read returns a snapshot no older than 10 ``pclk`` cycles.
 A core reset does not change the snapshot that a read returns (see `Core reset alone`_).
+The 10 ``pclk`` cycles of these rules run to the end of the read's access phase. A snapshot
+taken at the end of ``clk`` cycle c counts the events at the ports up to cycle c - 3 and the
+replay entries taken up to cycle c - 2.
 
 ``ERR_ORPHAN`` is held on ``pclk`` and set by the first snapshot that follows an orphan
 response, so it reads 1 no later than 10 ``pclk`` cycles after that response. A write of 1
@@ -480,8 +486,8 @@ two groups on one line                         Each is its own request and respo
                                                MSHR ID, and one fill notice wakes both. They are not merged.
 fill notice in the same cycle as its miss      The group is woken as it parks. Its replay is at the port in
 response                                       cycle 4 under the conditions of the latency table.
-replay and new request ready in one cycle      The replay enters the request queue first, and the new request
-                                               waits a cycle. Nothing is lost.
+replay read and new request reaching the       The replay enters the request queue first, and the new request
+request queue in one cycle                     waits a cycle. Nothing is lost.
 read and write of one macro row at one edge    Never happens. Retire reads a merge-buffer row only after its
                                                last write has landed, and a replay record is written when its
                                                group is sent, long before it can be read.

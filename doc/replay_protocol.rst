@@ -373,7 +373,8 @@ T7, T8    scripted at the start of ``+test=fill_same_cycle``
 
 T5 as tabled below found that the unit let a new request take the queue's last
 place in the cycle in which a fill notice woke a group. The unit now holds the
-new request in any cycle with a registered fill notice (:doc:`interface`,
+new request out of the last free place of the queue in any cycle with a
+registered fill notice (:doc:`interface`,
 Request handshake), which the model's credit, counting only a selected
 replay, does not need.
 

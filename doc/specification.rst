@@ -710,9 +710,9 @@ alone), the status snapshot's 207 held flops being the exception, the slot table
 replay queue's age matrices and select need about 5,000 flops and 12,000 cells. The lane
 count moves the size by about 2,100 cells a lane, so ``LANES`` = 4 comes nearest and is the
 top's default. Sustained hit throughput stays at one group a cycle, and an aligned load of
-64-bit elements becomes two groups of four. A gather forms at most four element addresses a
-cycle, half the rate at eight lanes. The clock tree, timing repair and any hold repair come on
-top and are counted in the run table.
+64-bit elements becomes two groups of four. With ``LANES`` = 4 a gather forms four element
+addresses a cycle, half the rate of eight lanes. The clock tree, timing repair and any hold
+repair come on top and are counted in the run table.
 
 Late kit update
 ===============
