@@ -298,6 +298,15 @@ core reset sets ``cfg_valid``, which releases dispatch and new probes. For 3 cyc
 core reset the ``clk`` side lets its acknowledge follow the request without a capture, so the
 first capture is of a transfer launched after its synchronizers have settled.
 
+An APB reset clears the request toggle, and the ``clk`` side must not take that change for a
+transfer. A third ``vlu_sync`` carries the APB domain's synchronized reset to ``clk``
+(``apb_running``), and while it shows the reset the acknowledge follows the request without a
+capture. It falls one ``pclk`` cycle before the reset can change the toggle and rises one
+``pclk`` cycle before the first transfer after the reset, so the core keeps its configuration
+through the reset and takes the reset values from that first transfer. The held register has no
+reset. Each transfer loads it, the first one after every APB reset included, so the reset never
+changes it under a capture.
+
 Status crosses to ``pclk`` by a free-running snapshot handshake of the same form. The ``clk``
 side captures all status fields and counters into a held snapshot in one cycle, and the
 ``pclk`` side copies the snapshot into its read registers when the acknowledge arrives. A read
@@ -320,9 +329,9 @@ copy has carried to ``pclk`` yet, and an APB reset clears ``ERR_ORPHAN``, so an 
 in the last 10 ``pclk`` cycles before either reset may not be seen. :doc:`interface` (Resets)
 gives the outcome for each case.
 
-Only the toggles pass through synchronizers. The data that they qualify are held stable from
-before the toggle flips until after it is seen, so the buses need no synchronizer of their
-own.
+Only the toggles and ``apb_running`` pass through synchronizers. The data that the toggles
+qualify are held stable from before the toggle flips until after it is seen, so the buses need
+no synchronizer of their own.
 
 Wrappers, scan and clock gating
 ===============================
@@ -841,7 +850,5 @@ Known weaknesses
 
 These are properties of the RTL as built.
 
-* The held configuration stays safe across an APB reset only while ``clk`` runs more than
-  about 3 times faster than ``pclk``. It runs 8 times faster.
 * All eight crossbar banks load their registers on every group, which costs power. The lane
   match is too deep to meet the setup of a per-bank clock gate ahead of its early clock.

@@ -53,6 +53,7 @@ module vlu #(
   logic               core_reset;
   logic               apb_reset_n;
   logic               apb_reset;
+  logic               apb_running;
 
   logic               cfg_valid;
   logic               cfg_dsp_en;
@@ -171,6 +172,16 @@ module vlu #(
   );
 
   assign apb_reset = ~apb_reset_n;
+
+  // Show the core domain when the APB domain is out of reset
+  vlu_sync #(
+    .WIDTH (1)
+  ) u_apb_running_sync (
+    .clk   (clk),
+    .reset (core_reset),
+    .d     (apb_reset_n),
+    .q     (apb_running)
+  );
 
   // Tie scan outputs low, since the chains are stitched after placement
   assign scan_out = '0;
@@ -425,6 +436,7 @@ module vlu #(
     .apb_reset        (apb_reset),
     .clk              (clk),
     .core_reset       (core_reset),
+    .apb_running      (apb_running),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),

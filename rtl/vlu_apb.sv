@@ -5,6 +5,7 @@ module vlu_apb (
   input  logic        apb_reset,
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        apb_running,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -197,19 +198,21 @@ module vlu_apb (
   end
 
   // Launch the configuration whenever the last transfer is acknowledged
-  // The held copy resets to the register defaults. No core capture is pending at an APB reset
-  // edge, because the core takes a transfer within four clk cycles of its toggle.
   assign cfg_launch = cfg_ack_seen == cfg_request;
 
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       cfg_request <= 1'b0;
-      cfg_held_dsp_en <= 1'b1;
-      cfg_held_cnt_en <= 1'b1;
-      cfg_held_loads <= LOADS_MAX;
-      cfg_held_replay <= REPLAY_MAX;
     end else if (cfg_launch) begin
       cfg_request <= ~cfg_request;
+    end
+  end
+
+  // Hold the launched configuration
+  // The held copy has no reset, so that an APB reset never changes it under a capture. Each
+  // launch loads it, and the core takes no copy before the first launch after a reset.
+  always_ff @(posedge pclk) begin
+    if (~apb_reset & cfg_launch) begin
       cfg_held_dsp_en <= ctrl_dsp_en;
       cfg_held_cnt_en <= ctrl_cnt_en;
       cfg_held_loads <= wmark_loads;
@@ -289,7 +292,11 @@ module vlu_apb (
     end
   end
 
-  assign cfg_capture = settle[2] & (cfg_request_seen != cfg_ack);
+  // Take no transfer while the APB domain is in reset
+  // The reset clears the request toggle, and the core must not read that change as a launch.
+  // apb_running falls a pclk cycle before the toggle can change and rises a pclk cycle before
+  // the first launch after the reset.
+  assign cfg_capture = settle[2] & apb_running & (cfg_request_seen != cfg_ack);
   assign status_capture = settle[2] & (status_request_seen != status_ack);
 
   // Take the configuration into the core

@@ -430,3 +430,61 @@ Figure                         Bar           f01     f02     f03
 Mutants caught, all modules    26 of 30      28      29      29
 Mutants caught, control        14 of 20      17      19      19
 =============================  ============  ======  ======  ======
+
+APB reset alone under a dispatch limit (f05)
+--------------------------------------------
+
+An APB reset alone could let the core take the register reset values (``DSP_EN`` = 1,
+``LOADS`` = 64, ``REPLAY`` = 128, ``CNT_EN`` = 1) while the APB domain was still in reset,
+against doc/interface.rst (APB reset alone). The reset drove the configuration request
+toggle to 0 and the held copy to the reset values at one edge. When the toggle was 1, which it
+is at about half of all edges since the handshake runs freely, the ``clk`` side saw the change
+as a transfer and captured the reset values 3 to 4 ``clk`` cycles later. The earlier
+``apb_reset`` run raised its watermark check to 64 before the reset, so it passed.
+
+The fix carries the APB domain's synchronized reset to ``clk`` through a third ``vlu_sync``
+(``apb_running``) and blocks the capture while it is low. The acknowledge still follows the
+request, so the toggle that the reset makes is consumed without a capture. The held copy lost
+its reset: each launch loads it, the first one after every APB reset included, and the core
+cannot capture before that launch, so the reset no longer changes it under a capture at any
+ratio of the two clocks.
+
+The ``apb_reset`` run now keeps the programmed watermark check through the reset and raises it
+only when the APB domain leaves reset. It then runs 32 more APB resets alone with the
+register-file port stalled and a load offered in every cycle, alternately under
+``WMARK.LOADS`` = 5 (two loads retire during each of those resets) and ``CTRL.DSP_EN`` = 0,
+with ``preset_n`` low for 3 to 10 ``pclk`` cycles (each length four times) and falling 0 to 47
+``clk`` cycles after a ``pclk`` edge (steps of 7). Each reset is checked for a load accepted
+beyond the limit before the end of the reset, for the loads in flight at its end, for a load
+accepted beyond the limit within 10 ``pclk`` cycles of its end, for the loads in flight then
+reaching 64, and for ``CTRL`` and ``WMARK`` reading their reset values.
+
+=============================================  =========================  =========================
+``signoff run --only lock,design,bench``       RTL of b8fd3c6             RTL with the fix
+=============================================  =========================  =========================
+``apb_reset`` run                              BENCH FAIL                 BENCH PASS
+first reset, watermark 2                       5 loads accepted beyond    held
+resets held (of 32)                            19                         32
+other eleven runs                              pass                       pass
+=============================================  =========================  =========================
+
+The first lines of the failing run:
+
+.. code-block:: text
+
+   ERROR cycle 1378: 5 loads accepted and not retired with the watermark at 2
+   ERROR cycle 4134: reset 0: 5 loads accepted beyond WMARK.LOADS 5 before the reset ended, the first 6.8 clk cycles after its first edge
+   ERROR cycle 8966: reset 9: 22 loads accepted beyond CTRL.DSP_EN 0 before the reset ended, the first 4.8 clk cycles after its first edge
+
+On the fixed RTL the reset values reach the dispatch port 16.0 ns after the end of each reset.
+Run f05, ``signoff run signoff/vlu.toml --only lock,design,bench,mutants,coverage -j 5`` on the
+fixed RTL, passed every group: bench 16 of 16, coverage 100% of lines and branches, mutants 29 of
+30 and 19 of 20, with the twelve runs taking 3.0 s of simulation together. The survivors are the
+two of f03. The draw now numbers the dispatch mutant 108 (107 before), since the new
+synchronizer adds a place for a mutant.
+
+The new resets leave some things unchecked. ``REPLAY`` and ``CNT_EN`` are programmed at their
+reset values, so a change to them during the reset would not show. Every reset lands its values
+at the same 16.0 ns, so the 10-cycle limit is met at one delay only. The bench cannot see the
+handshake's phase at each reset, and the 13 of 32 resets that failed on the old RTL are the only
+sign that both phases were met.

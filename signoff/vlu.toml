@@ -46,6 +46,12 @@ to = ["u_apb.u_cfg_ack_sync.stage1", "u_apb.u_status_ack_sync.stage1"]
 reason = "Acknowledge toggles of the two handshakes, returned on clk and taken into pclk by two-stage synchronizers."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset_sync.stage2"]
+to = ["u_apb_running_sync.stage1"]
+reason = "Synchronized APB reset, taken into clk by a two-stage synchronizer so that the core takes no configuration transfer while the APB domain is in reset."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.cfg_held_dsp_en", "u_apb.cfg_held_cnt_en", "u_apb.cfg_held_loads", "u_apb.cfg_held_replay"]
 reason = "Held copy of CTRL and WMARK. It is stable from before the request toggle flips until its acknowledge returns, and clk captures it only on a synchronized toggle edge."

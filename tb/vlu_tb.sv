@@ -8,6 +8,10 @@ module vlu_tb;
   localparam int SKID_ENTRIES = 2;
   localparam int SETTLE_PCLK = 10;
   localparam int SNAPSHOT_RESET_CYCLES = 240;
+  localparam int HOLD_RESETS = 32;
+  localparam int HOLD_LOADS = 5;
+  localparam int HOLD_RETIRES = 2;
+  localparam int LOADS_DEFAULT = 64;
 
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] WMARK = 12'h004;
@@ -175,6 +179,8 @@ module vlu_tb;
   int lanes = 8;
   int hits_base = 0;
   int request_delay = -1;
+  int hold_limit = -1;
+  realtime beyond_times [$];
   int script_release [$];
   int script_dispatched [$];
   typedef int list_t [$];
@@ -308,6 +314,8 @@ module vlu_tb;
         fail($sformatf("load %0d accepted while dispatch is disabled", accepted));
       loads_accepted++;
       loads_in_flight++;
+      if (hold_limit >= 0 && loads_in_flight > hold_limit)
+        beyond_times.push_back($realtime + period_ns * 0.25);
       u_vrf.expect_load(accepted, u_dispatch.field_vd(accepted));
       if (u_l1.scripted)
         script_dispatched.push_back(cycle - u_l1.script_base);
@@ -1066,10 +1074,18 @@ module vlu_tb;
     check_in_flight(2, "watermark 2");
 
     // Reset APB alone in mid-traffic, with an access in the first cycle after
+    // Keep the programmed watermarks until the reset ends, since the core must hold them
+    // until the reset values arrive.
     wait_accepted(loads_accepted + 30, 4000);
-    cap_loads = 64;
-    u_l1.cap_replay = 128;
-    pulse_apb_reset(4);
+    fork
+      pulse_apb_reset(4);
+      begin
+        wait (u_apb.in_reset);
+        wait (!u_apb.in_reset);
+        cap_loads = 64;
+        u_l1.cap_replay = 128;
+      end
+    join
     u_apb.read_expect(CTRL, 32'h3, 32'hFFFFFFFF, 0);
     check_first_access(0);
     u_apb.read_expect(WMARK, 32'(64) | 32'(128) << 16, 32'hFFFFFFFF, 0);
@@ -1116,6 +1132,7 @@ module vlu_tb;
     drain(40000);
     check_counters(0);
     check_orphan_apb_reset();
+    check_apb_reset_hold();
   endtask
 
   // The APB reset clears ERR_ORPHAN. An orphan response more than 10 pclk cycles before the
@@ -1146,6 +1163,153 @@ module vlu_tb;
     u_apb.read_expect(STATUS, 32'h0001_0000, 32'hFFFFFFFF, 0);
     u_apb.write_expect(STATUS, 32'h0001_0000, 0);
     $display("%s: an orphan response during the APB reset set ERR_ORPHAN after it", test);
+  endtask
+
+  // Retire a few loads while the APB domain is in reset
+  task automatic retire_in_reset(int count);
+    int target = u_vrf.retired + count;
+    int start = cycle;
+    u_vrf.force_low = 0;
+    while (u_vrf.retired < target && cycle - start < 20)
+      @(posedge clk);
+    u_vrf.force_low = 1;
+    if (u_vrf.retired != target)
+      fail($sformatf("%0d of %0d loads retired while the APB domain was in reset", count - target + u_vrf.retired,
+                     count));
+  endtask
+
+  // Hold dispatch at a programmed limit with the register-file port stalled, then reset APB
+  // alone. The configuration handshake toggles freely, so each reset starts a different number
+  // of clk cycles after a pclk edge to meet it at another phase. Two loads retire during each
+  // reset with WMARK.LOADS at 5, and the held watermark must refill exactly those two.
+  task automatic check_apb_reset_hold();
+    bit watermark;
+    int limit;
+    int length;
+    int offset;
+    int refilled;
+    int early;
+    int held = 0;
+    int start;
+    realtime fall_time;
+    realtime edge_time;
+    realtime end_time;
+    realtime land_time;
+    realtime deadline;
+    string field;
+
+    cache(1, 1, 0, 0, 0, 1, 1, 0);
+    use_set("workload");
+    u_dispatch.limit = 0;
+    u_dispatch.valid_percent = 100;
+
+    for (int i = 0; i < HOLD_RESETS; i++) begin
+      watermark = i % 2 == 0;
+      limit = watermark ? HOLD_LOADS : 0;
+      field = watermark ? $sformatf("WMARK.LOADS %0d", HOLD_LOADS) : "CTRL.DSP_EN 0";
+      length = 3 + (i / 2) % 8;
+      offset = (7 * i) % 48;
+
+      // Take the case set again before it runs out
+      if (u_dispatch.load_count - u_dispatch.next_load < 2 * LOADS_DEFAULT) begin
+        use_set("workload");
+        u_dispatch.limit = 0;
+      end
+
+      // Program the limit and let it land
+      if (watermark)
+        u_apb.write_expect(WMARK, 32'(HOLD_LOADS) | 32'(128) << 16, 0);
+      else
+        u_apb.write_expect(CTRL, 32'h2, 0);
+      settle();
+
+      // Offer a load in every cycle against a stalled register-file port
+      u_vrf.force_low = 1;
+      u_dispatch.limit = u_dispatch.load_count;
+      clocks(60);
+      if (loads_in_flight != limit)
+        fail($sformatf("reset %0d: dispatch stopped at %0d loads in flight with %s", i, loads_in_flight, field));
+      beyond_times.delete();
+      hold_limit = limit;
+
+      // Reset the APB domain alone
+      $display("%s: reset %0d with %s, preset_n low %0d pclk cycles from %0d clk cycles after a pclk edge", test, i,
+               field, length, offset);
+      @(posedge pclk);
+      clocks(offset);
+      #(period_ns * 0.4);
+      fall_time = $realtime;
+      preset_n = 0;
+      fork
+        begin
+          #(10.0 * length);
+          preset_n = 1;
+        end
+        begin
+          wait (u_apb.bus_reset);
+          if (watermark)
+            retire_in_reset(HOLD_RETIRES);
+        end
+      join
+      wait (!u_apb.in_reset);
+      edge_time = u_apb.reset_edge_time;
+      end_time = u_apb.reset_end_time;
+      if (edge_time < fall_time || end_time < edge_time)
+        fail($sformatf("reset %0d: APB reset edges not seen", i));
+
+      // Check that the programmed limit held through the reset
+      // A transfer sampled just before the end edge can complete after it, so it is left out.
+      early = 0;
+      refilled = loads_in_flight;
+      foreach (beyond_times[k]) begin
+        early += int'(beyond_times[k] < end_time);
+        refilled -= int'(beyond_times[k] > end_time);
+      end
+      if (early > 0)
+        fail($sformatf("reset %0d: %0d loads accepted beyond %s before the reset ended, the first %.1f clk cycles after its first edge",
+                       i, early, field, (beyond_times[0] - edge_time) / period_ns));
+      else if (refilled != limit)
+        fail($sformatf("reset %0d: %0d loads in flight at the end of the APB reset with %s and %0d retired in it",
+                       i, refilled, field, watermark ? HOLD_RETIRES : 0));
+
+      // Wait out the 10 pclk cycles in which the reset values must land
+      deadline = end_time + 10.0 * SETTLE_PCLK;
+      while ($realtime < deadline + period_ns)
+        @(posedge clk);
+      hold_limit = -1;
+      land_time = -1;
+      foreach (beyond_times[k])
+        if (land_time < 0 && beyond_times[k] > end_time)
+          land_time = beyond_times[k];
+      if (land_time < 0 || land_time > deadline)
+        fail($sformatf("reset %0d: no load accepted beyond %s within 10 pclk cycles of the end of the APB reset",
+                       i, field));
+      else if (early == 0 && refilled == limit) begin
+        held++;
+        $display("%s: reset %0d held %0d loads in flight, and the reset values reached the port %.1f ns after its end",
+                 test, i, refilled, land_time - end_time);
+      end
+
+      // Fill to the reset watermark
+      max_in_flight = loads_in_flight;
+      start = cycle;
+      while (loads_in_flight < LOADS_DEFAULT && cycle - start < 2000)
+        @(posedge clk);
+      clocks(40);
+      if (max_in_flight != LOADS_DEFAULT)
+        fail($sformatf("reset %0d: up to %0d loads in flight after the APB reset, the reset watermark is %0d", i,
+                       max_in_flight, LOADS_DEFAULT));
+      u_apb.read_expect(CTRL, 32'h3, 32'hFFFFFFFF, 0);
+      u_apb.read_expect(WMARK, 32'(LOADS_DEFAULT) | 32'(128) << 16, 32'hFFFFFFFF, 0);
+
+      // Drain before the next reset
+      u_dispatch.limit = u_dispatch.next_load;
+      u_vrf.force_low = 0;
+      drain(4000);
+    end
+    $display("%s: %0d of %0d APB resets held the programmed limit and landed the reset values in time", test, held,
+             HOLD_RESETS);
+    check_counters(0);
   endtask
 
   task automatic run_apb_regs();

@@ -24,6 +24,8 @@ module vlu_tb_apb (
   int cycle = 0;
   int reset_start_cycle = -1;
   int reset_end_cycle = -1;
+  realtime reset_edge_time = 0;
+  realtime reset_end_time = 0;
   int done_cycle = -1;
   int setup_cycle = -1;
   int restarts = 0;
@@ -132,8 +134,12 @@ module vlu_tb_apb (
       sync_first = preset_n;
       if (!in_reset && !sync_second)
         reset_start_cycle = cycle;
-      if (in_reset && sync_second)
+      if (in_reset && sync_second) begin
         reset_end_cycle = cycle;
+        reset_end_time = $realtime;
+      end
+      if (!bus_reset && !sync_third)
+        reset_edge_time = $realtime;
       in_reset = !sync_second;
       bus_reset = !sync_third;
       #2.5;
