@@ -69,9 +69,9 @@ Whole flow of r70 on this machine, 8 threads for the stages and 14 for routing: 
 | Detailed route | no violation | no violation, 0 antenna violations | r70, 17fc58c |
 | Die area (locked goal) | 24,350 to 24,360 um2 | 24,359.1 um2 | r72, 53f5162 |
 | SLVT share | at most 28% of cells | 6.20% (`make check-vt`) | r71's final database |
-| No unknown control output after reset (Icarus) | none | none (`make check-reset-x`) | at 839cd87 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 23 and 107) | r58, 839cd87 |
-| Coverage | 90% of lines and branches | 100% | r58, 839cd87 |
+| No unknown control output after reset (Icarus) | none | none (`make check-reset-x`) | at 231c05a |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 23 and 108) | f05, 231c05a |
+| Coverage | 90% of lines and branches | 100% | f05, 231c05a |
 | Replay protocol (Murphi) | no error or deadlock | both models pass, both faulty variants fail | `make model`, df77783 |
 
 Passed in r72: lock, placement, size, structure, grid, design, macros, crossings, equiv, lvs,
@@ -95,10 +95,13 @@ sign-off command.
 
 RTL freeze is declared at commit c67aa01. Its outline, which 52% starting utilization gave on
 the final netlist, is a die of 196.128 µm by 124.200 µm (core 191.808 µm by 119.880 µm), and
-the locked limits hold it as a goal on `die_area_um2`. Since the freeze one RTL change was
-made, with its reason in commit 44889d0 and runs/function_checks.rst: the status snapshot no
-longer takes the core reset, which removes the torn snapshot that doc/specification.rst listed
-as a known defect.
+the locked limits hold it as a goal on `die_area_um2`. Since the freeze two RTL changes were
+made, each with its reason in its commit and in runs/function_checks.rst. The status snapshot
+no longer takes the core reset (commit 44889d0), which removes the torn snapshot that
+doc/specification.rst listed as a known defect. The core takes no configuration transfer while
+the APB domain is in reset (commit 231c05a, record f05), so that an APB reset alone no longer
+hands the core the register reset values before the reset ends. Runs r70 to r73 were built
+from the RTL before commit 231c05a.
 
 ## Closure work since the first full pass
 
@@ -166,11 +169,11 @@ Open:
   with the reset tree (r53), for a reason not yet read.
 - The port registers of `clk` read 61.6 ps from the mean in r58 against 62.5 ps (49.4 ps in
   r54); the cause of the rise has not been read.
-- Mutants 23 and 107 survive. Each step of the proof for mutant 23 now has its own proof: the
+- Mutants 23 and 108 (numbered 107 before commit 231c05a) survive. Each step of the proof for mutant 23 now has its own proof: the
   merge miter given the premise, the premise on the whole unit given that each replay bank
   reads a ready entry, and that rule with the age order on the replay queue alone
   (`make prove-premise`). The steps are separate models, joined by argument in
-  runs/function_checks.rst rather than in one run. The proof for mutant 107 holds for resets of
+  runs/function_checks.rst rather than in one run. The proof for mutant 108 holds for resets of
   at least 3 cycles.
 - Global-route slack correlation: the estimate read the worst 100 endpoints 60 to 67 ps
   better than the extraction, against about 15 ps aimed at, after three attempts
@@ -227,7 +230,7 @@ timing-driven global placement.
 | `signoff run signoff/vlu.toml -D build=DIR` | judges the views of another build folder |
 | `make bench` | `signoff run signoff/vlu.toml --only lock,design,bench` |
 | `make model` | the Murphi models of the replay protocol (outside CI, about 5 minutes) |
-| `make prove-mutants` | the SymbiYosys proofs that mutants 23 and 107 cannot reach a port, each with a variant that must fail (outside CI, about 11 minutes) |
+| `make prove-mutants` | the SymbiYosys proofs that mutants 23 and 108 cannot reach a port, each with a variant that must fail (outside CI, about 11 minutes) |
 | `make prove-premise` | the proofs of the premise of mutant 23's proof and of the replay age order, each with variants that must fail (outside CI, about 28 minutes) |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases in tests/cases/ from model/vlu_ref.py |
 
