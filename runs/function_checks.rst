@@ -483,6 +483,9 @@ fixed RTL, passed every group: bench 16 of 16, coverage 100% of lines and branch
 two of f03. The draw now numbers the dispatch mutant 108 (107 before), since the new
 synchronizer adds a place for a mutant.
 
+``make prove-mutants`` and ``make prove-premise`` were run again on the fixed RTL. Every proof
+passed and every variant that must fail failed, as at f04.
+
 The new resets leave some things unchecked. ``REPLAY`` and ``CNT_EN`` are programmed at their
 reset values, so a change to them during the reset would not show. Every reset lands its values
 at the same 16.0 ns, so the 10-cycle limit is met at one delay only. The bench cannot see the
