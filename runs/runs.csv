@@ -71,3 +71,7 @@ r70,17fc58c,full flow from an empty build folder on a new machine to a detailed 
 r71,53f5162,threshold repair (make vt) of r70's route: 2 setup and 15 slew and 26 hold swaps with no new route; routed timing of the final database from the flow's extraction,4,-0.1201,-15.5847,0.0077,0,0,15325,,closure_pass.rst
 r72,53f5162,signoff run --record on r71's final database (r70's route after the threshold repair),4,-0.1201,-15.6,0.0077,,0,15325,,closure_pass.rst
 r73,fdc52d4,signoff run --only slack routing clocks electrical on r71's final database with the new pending file (no record),4,-0.1201,-15.6,0.0077,,0,15325,,closure_pass.rst
+r74,231c05a,full flow from an empty build folder with the configuration handshake fix to a detailed route of 17 iterations with no violation; routed timing from the flow's extraction,4,-0.0879,-8.3562,-0.0011,0,0,15192,,closure_pass.rst
+r75,231c05a,threshold repair (make vt) of r74's route: 1 setup and 5 slew swaps (1 back) and 11 hold swaps with no new route; routed timing of the final database from the flow's extraction,4,-0.0879,-8.3561,0.0010,0,0,15192,,closure_pass.rst
+r76,469453d,signoff run --record on r75's final database (r74's route after the threshold repair; RTL with the configuration handshake fix),4,-0.0879,-7.634,0.0007,,0,15192,,closure_pass.rst
+r77,469453d,signoff run --only crossings on r75's final database with the corrected crossing entry of the APB reset synchronizer (no record),4,,,,,,,,closure_pass.rst

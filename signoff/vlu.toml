@@ -47,9 +47,9 @@ reason = "Acknowledge toggles of the two handshakes, returned on clk and taken i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_reset_sync.stage2"]
+from = ["apb_reset_n"]
 to = ["u_apb_running_sync.stage1"]
-reason = "Synchronized APB reset, taken into clk by a two-stage synchronizer so that the core takes no configuration transfer while the APB domain is in reset."
+reason = "Synchronized APB reset (the flop of u_apb_reset_sync.stage2, which synthesis names after its output net apb_reset_n), taken into clk by a two-stage synchronizer so that the core takes no configuration transfer while the APB domain is in reset."
 
 [[crossing]]
 scheme = "qualified"

@@ -11,47 +11,51 @@ register file on its own clock holds the enables, watermarks, status and counter
 The block is one flat level, `vlu`, built on ASAP7 at 800 MHz with 12 `fakeregfile_64x64`
 macros, by the project's own Yosys and OpenROAD scripts.
 
-![Routed layout of run r70, cells coloured by unit](runs/layout_r70.png)
+![Routed layout of run r74, cells coloured by unit](runs/layout_r75.png)
 
-The picture is the routed design of run r70 after its threshold repair r71 (runs/closure_pass.rst,
-flow of commit 53f5162), drawn from its final database by `make routed-picture`: cells
-coloured by top-level unit, macros labelled by unit and bank, clock tree and repair buffers in
-grey tones. The white notches under the replay macros are the rows cut where their pins
-escape. Cells whose names lost their hierarchy in synthesis take the unit of most of their
-neighbours in the netlist, so the boundaries between units are approximate.
+The picture is the routed design of run r74 after its threshold repair r75 (runs/closure_pass.rst,
+commit 231c05a), drawn from its final database by `make routed-picture`: cells coloured by
+top-level unit, macros labelled by unit and bank, clock tree and repair buffers in grey tones.
+The white notches under the replay macros are the rows cut where their pins escape. Cells whose
+names lost their hierarchy in synthesis take the unit of most of their neighbours in the
+netlist, so the boundaries between units are approximate.
 
 ## Status
 
-The design is **not signed off**. The latest build is run r70: the whole flow from an empty
-build folder (commit 17fc58c's flow), whose detailed route ended with **no violation** after
-25 iterations, followed by the new threshold repair stage (`make vt`, run r71, commit
-53f5162), which repairs the routed database by swapping cells between the kit's LVT, SLVT and
-RVT flavours, whose layouts differ only in their implant layers, so that no wire changes.
-Run r72 judged its final database with a full `signoff run --record` at commit 53f5162:
-**SIGNOFF FAIL**, 24 checks pass. The failures are setup at -120.1 ps (471 endpoints, the
-replay wakeup loop and the age-matrix select), slew (166 pins over 320 ps at SS, up to 453 ps)
-and clock slew at TT (62.8 ps on 2 pins), each under a row of signoff/pending, and two pending
-rows that no longer fail: hold (+7.7 ps at FF) and the M3 spacing violations of r55's route,
-both now met. Those two rows are removed after the run. A partial run of the slack, routing,
-clocks and electrical checks on the same database with the new pending file (r73, commit
-fdc52d4, without --record) gave routing PASS and slack, clocks and electrical OPEN, each
-failure under its row. The project's own checks (scan shift, reset in four states, SLVT share 6.20%,
-floorplan) pass on the same database; the scan shift simulation needed the RVT models that
-the threshold repair's hold swaps brought in (its first run on r71 failed on them).
-runs/signoff.csv holds r72's figures.
+The design is **not signed off**. The latest build is run r74: the whole flow from an empty
+build folder at commit 231c05a, which carries the configuration handshake fix (see the RTL
+changes since the freeze below). Its detailed route ended with **no violation** after 17
+iterations, and the threshold repair (`make vt`, r75) brought hold at FF from -1.1 to +1.0 ps
+by swaps alone. Run r76 judged its final database with a full `signoff run --record` at commit
+469453d (the same RTL and flow as 231c05a): **SIGNOFF FAIL**, 24 checks pass. Setup misses
+by 87.9 ps (336 endpoints, the age-matrix select and the replay wakeup loop), slew by 70 pins
+at SS (up to 398 ps) and clock slew at TT by 17.1 ps (77.1 ps on 2 pins of a replay age-matrix
+leaf), each under its row of signoff/pending. Hold is met at +0.7 ps. Crossings failed because
+the new synchronizer's entry in signoff/vlu.toml named the launching flop by its RTL name,
+which synthesis had replaced by that of its output net (`apb_reset_n`). With the entry
+corrected, a run of the crossings check alone on the same database (r77, without --record)
+passed 9 of 9; no full recorded run has been made with it.
+The project's own checks pass on the same database: scan shift through every chain, SLVT share
+5.57%, floorplan, and the reset in four states on the RTL. runs/signoff.csv holds r76's
+figures, and runs/closure_pass.rst compares them with r72's (r70's route, the RTL before the
+fix).
 
-Setup is the one structural miss. The worst path of the wakeup loop is SLVT in every cell but
-its capture flop, and most of its delay lies in five long wires of 70 to 139 ps each between a
-replay bank's halves, so the threshold repair found only 2 LVT cells to swap on the 845 paths
-under its margin. The post-route repair with buffers and resizing (`make repair`) estimated
-+20 ps on r55's and r60's routed parasitics, but its route over the existing one did not
-converge (r59, r63). Closing the loop needs its RTL restructure or a placement that keeps each
-replay bank's logic together (runs/closure_pass.rst).
+Setup is the one structural miss. The worst paths run from the replay bank's ready flops into
+the age-matrix select and from the fill compare into the ready and in-flight flops, and most of
+their cells are SLVT already, so the threshold repair found 1 LVT cell to swap on the 560
+endpoints under its margin. The post-route repair with buffers and resizing (`make repair`)
+estimated +20 ps on r55's and r60's routed parasitics, but its route over the existing one did
+not converge (r59, r63). Closing the loop needs its RTL restructure or a placement that keeps
+each replay bank's logic together (runs/closure_pass.rst).
 
-Whole flow of r70 on this machine, 8 threads for the stages and 14 for routing: synthesis
-76 s, floorplan 9 s, grid 44 s, placement 548 s, scan 14 s, clock tree 510 s, global route
-3,173 s, detailed route 4,897 s (peak 34.5 GB), routed extraction 146 s, threshold repair
-854 s, final 11 s, GDS 11 s, final extraction 134 s; sign-off (r72) 28 minutes.
+The kit-update ECO (`make eco`) starts from the frozen design's final database, so it takes the
+fix with the rebuild. It was not run on r74's database.
+
+Whole flow of r74 on this machine, 8 threads for the stages and 14 for routing: synthesis
+135 s, floorplan 13 s, grid 73 s, placement 1,124 s, scan 31 s, clock tree 1,003 s, global
+route 4,642 s, detailed route 11,028 s (peak 34.0 GB), routed extraction 274 s, threshold
+repair 1,810 s, final 29 s, GDS 25 s, final extraction 408 s; sign-off (r76) 76
+minutes at 8 parallel checks. The same flow ran in about half the time on the machine of r70.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -59,25 +63,25 @@ Whole flow of r70 on this machine, 8 threads for the stages and 14 for routing: 
 | Cache latency at full rate | up to 7 cycles | one request a cycle at latency 7 | bench `+test=long_latency`, f01, c67aa01 |
 | Fill notice to replayed request | at most 5 cycles | 3 cycles, 4 with the park bypass | bench `+test=fill_same_cycle`, f01, c67aa01 |
 | Size at first synthesis | about 50,000 cells | 59,484 logic cells at LANES = 4 | r01, 8ff67a8 |
-| Setup at SS, routed | met | **-120.1 ps**, 471 endpoints | r72, 53f5162 (r70's route, r71's repair) |
-| Hold at FF and TT, routed | met | +7.7 ps | r72, 53f5162 |
-| Slew | 320 ps | **166 pins over** at SS, up to 453 ps | r72, 53f5162 |
-| Clock slew at TT | at most 60 ps | **62.8 ps**, 2 pins | r72, 53f5162 |
-| Port registers about the mean arrival | 62.5 ps (5%) | 61.0 ps (sign-off's port skew; 61.6 ps in r58) | r72, 53f5162 |
-| Power on the workload | no limit | 103.87 mW | r72, 53f5162 |
-| Static IR drop | at most 2.5% per rail | 0.92% (6.44 mV), worst rail | r72, 53f5162 |
-| Detailed route | no violation | no violation, 0 antenna violations | r70, 17fc58c |
-| Die area (locked goal) | 24,350 to 24,360 um2 | 24,359.1 um2 | r72, 53f5162 |
-| SLVT share | at most 28% of cells | 6.20% (`make check-vt`) | r71's final database |
+| Setup at SS, routed | met | **-87.9 ps**, 336 endpoints | r76, 469453d (r74's route, r75's repair) |
+| Hold at FF and TT, routed | met | +0.7 ps at FF | r76, 469453d |
+| Slew | 320 ps | **70 pins over** at SS, up to 409.8 ps (FF) | r76, 469453d |
+| Clock slew at TT | at most 60 ps | **77.1 ps**, 2 pins | r76, 469453d |
+| Port registers about the mean arrival | 62.5 ps (5%) | 55.8 ps (sign-off's port skew) | r76, 469453d |
+| Power on the workload | no limit | 103.40 mW | r76, 469453d |
+| Static IR drop | at most 2.5% per rail | 0.99% (6.93 mV), worst rail | r76, 469453d |
+| Detailed route | no violation | no violation, 0 antenna violations | r74, 231c05a |
+| Die area (locked goal) | 24,350 to 24,360 um2 | 24,359.1 um2 | r76, 469453d |
+| SLVT share | at most 28% of cells | 5.57% (`make check-vt`) | r75's final database |
 | No unknown control output after reset (Icarus) | none | none (`make check-reset-x`) | at 231c05a |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 23 and 108) | f05, 231c05a |
 | Coverage | 90% of lines and branches | 100% | f05, 231c05a |
 | Replay protocol (Murphi) | no error or deadlock | both models pass, both faulty variants fail | `make model`, df77783 |
 
-Passed in r72: lock, placement, size, structure, grid, design, macros, crossings, equiv, lvs,
-parasitics, corners, coverage, bench, rtl, power, ir, exceptions, constrained, sdc, gatesim,
-drc, mutants and goals; the routing and slack checks failed only on the two pending rows that
-no longer fail. The earlier routed runs r47 (r45's route, commit a1763e0) and r58 (r55's
+Passed in r76: lock, size, placement, structure, design, grid, macros, equiv, coverage, bench,
+parasitics, corners, lvs, routing, rtl, power, gatesim, drc, ir, mutants, exceptions,
+constrained, sdc and goals. Run r72 (r70's route, commit 53f5162, the RTL before the fix) read
+-120.1 ps setup, +7.7 ps hold, 166 slew pins at SS and 62.8 ps clock slew. The earlier routed runs r47 (r45's route, commit a1763e0) and r58 (r55's
 route, commit 839cd87) read -59.6 and -130.8 ps setup; r58 also read -5.3 ps hold at FF,
 115 slew pins, 81.3 ps clock slew and four M3 spacing violations.
 
