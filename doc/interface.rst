@@ -443,8 +443,9 @@ after the reset, a read of ``STATUS`` or a counter can return 0 instead of a sna
 
 An access may begin its setup phase in the first cycle after the reset, and it completes with
 the usual single wait state. An access that is under way when the domain enters reset is not
-answered. Reset the APB requester with ``preset_n`` as well, so that it starts again with a new
-setup phase.
+answered. A write cut off after its setup phase may still take effect and reach the core before
+the domain enters reset. Reset the APB requester with ``preset_n`` as well, so that it starts
+again with a new setup phase.
 
 Power-on
 --------
@@ -494,7 +495,8 @@ read and write of one macro row at one edge    Never happens. Retire reads a mer
 APB write while a configuration transfer is    The register changes at once and is sent with the next transfer.
 in flight
 APB reset during an access or a transfer       The access is not answered (see `APB reset alone`_). The core
-                                               keeps its configuration until the reset values arrive.
+                                               keeps the configuration it has when the domain enters reset
+                                               until the reset values arrive.
 core reset during a dispatch, request or       As in `Resets`_. A retire transfer that has taken place has
 retire transfer                                retired its load, and the other loads are dropped.
 core reset during a configuration transfer     The transfer is repeated after the reset, as in `Core reset
