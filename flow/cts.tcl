@@ -229,9 +229,48 @@ proc leaf_nets {} {
     return $leaves
 }
 
+# The macros' outlines. A macro blocks M1 to M4, where the leaf nets route, so a leaf wire
+# between points on either side of one runs round it. In r74 a leaf buffer of
+# u_replay.g_bank[1].age_clk stood left of the replay macro pair and two of its registers right
+# of it, 22 um away: the routed wire went 25 um south round the pair on M2 and M3 (90.7 um for
+# a net of 37.9 um half-perimeter), and those two clock pins read 77.1 ps of slew at TT against
+# 38 ps at the registers on the buffer's side.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Return whether a straight wire from one point to another crosses the inside of a macro
+proc segment_crosses_macro {x1 y1 x2 y2} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x1 == $x2} {
+            if {$x1 > $left && $x1 < $right && max(min($y1, $y2), $bottom) < min(max($y1, $y2), $top)} {
+                return 1
+            }
+        } elseif {$y1 > $bottom && $y1 < $top && max(min($x1, $x2), $left) < min(max($x1, $x2), $right)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Return whether both L-shaped wires between two points cross a macro, so that a leaf wire
+# between them has to run round it
+proc across_macro {x1 y1 x2 y2} {
+    set first [expr {[segment_crosses_macro $x1 $y1 $x2 $y1] || [segment_crosses_macro $x2 $y1 $x2 $y2]}]
+    set second [expr {[segment_crosses_macro $x1 $y1 $x1 $y2] || [segment_crosses_macro $x1 $y2 $x2 $y2]}]
+    return [expr {$first && $second}]
+}
+
 # Return the leaf net of one tree within reach of a point whose arrival is nearest the wanted
 # one, with that arrival, or nothing. A leaf that has taken its share of new registers in this
-# round is passed over, because its arrival was measured before they came.
+# round is passed over, because its arrival was measured before they came, and so is a leaf
+# whose buffer stands across a macro from the point.
 proc nearest_leaf {source x y wanted} {
     global leaves leaf_reach leaf_distance_cost leaf_new_sinks leaf_taken dbu
     set best ""
@@ -240,6 +279,9 @@ proc nearest_leaf {source x y wanted} {
         lassign $leaf net leaf_x leaf_y arrival
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
         if {$distance > $leaf_reach || ([dict exists $leaf_taken $net] && [dict get $leaf_taken $net] >= $leaf_new_sinks)} {
+            continue
+        }
+        if {[across_macro $leaf_x $leaf_y $x $y]} {
             continue
         }
         set cost [expr {abs($arrival - $wanted) + $leaf_distance_cost * $distance}]
@@ -450,6 +492,95 @@ if {$recentred > 0} {
 } else {
     puts "Moved 0 leaf buffers to their registers' median"
 }
+
+# Move each register whose leaf buffer stands across a macro from it to a leaf of the same
+# tree on its own side, within reach and within the tolerance of its old leaf's arrival. Those
+# left over get a new leaf buffer of their old leaf's size at their median, fed from the old
+# leaf buffer's input net, one buffer for each group of them on one side of the macros.
+proc across_macro_registers {} {
+    global block
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        lassign [[$driver findITerm Y] getAvgXY] ok driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![register_clock_pin $iterm]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok x y
+            if {[across_macro $driver_x $driver_y $x $y]} {
+                dict lappend found $net $iterm
+            }
+        }
+    }
+    return $found
+}
+estimate_parasitics -placement
+set leaves [leaf_nets]
+set leaf_taken {}
+set stranded [across_macro_registers]
+set across_before [llength [concat {*}[dict values $stranded]]]
+set moved 0
+set split 0
+dict for {net iterms} $stranded {
+    set wanted [leaf_arrival $net]
+    set left {}
+    foreach iterm $iterms {
+        if {![move_to_leaf $iterm $wanted $leaf_macro_tolerance 0.0]} {
+            lappend left $iterm
+        } else {
+            incr moved
+        }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set input_net [[$driver findITerm A] getNet]
+    while {[llength $left] > 0} {
+        lassign [[lindex $left 0] getAvgXY] ok first_x first_y
+        set group {}
+        set rest {}
+        foreach iterm $left {
+            lassign [$iterm getAvgXY] ok x y
+            if {[across_macro $first_x $first_y $x $y]} {
+                lappend rest $iterm
+            } else {
+                lappend group $iterm
+            }
+        }
+        set left $rest
+        set x [median [lmap iterm $group {lindex [$iterm getAvgXY] 1}]]
+        set y [median [lmap iterm $group {lindex [$iterm getAvgXY] 2}]]
+        set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_${split}"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set split_net [odb::dbNet_create $block "clknet_split_${split}"]
+        $split_net setSigType CLOCK
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm Y] connect $split_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+        incr split
+    }
+}
+set across_after [llength [concat {*}[dict values [across_macro_registers]]]]
+puts "Registers across a macro from their leaf buffer: $across_before, $moved moved to a leaf on their side, $split new leaf buffers, $across_after left"
 
 # Report the port registers, the gated groups and the clock pin slew
 estimate_parasitics -placement
@@ -787,6 +918,7 @@ report_step "input capture taps"
 
 # Legalize the tree buffers
 detailed_placement
+puts "Registers across a macro from their leaf buffer after the taps and legalization: [llength [concat {*}[dict values [across_macro_registers]]]]"
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

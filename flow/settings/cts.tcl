@@ -55,6 +55,11 @@ set leaf_slew_limit 50.0
 set leaf_recentre_span 25.0
 set leaf_recentre_gain 5.0
 
+# A register whose leaf buffer stands across a macro from it moves to a leaf on its own side
+# whose arrival lies within this tolerance (ps) of its old leaf's; otherwise it gets a new leaf
+# buffer
+set leaf_macro_tolerance 15.0
+
 # Cost of a leaf's distance (ps per µm) against its arrival error, and the registers that one
 # leaf may take in each round
 set leaf_distance_cost 0.5
