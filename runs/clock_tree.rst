@@ -216,3 +216,88 @@ Setup, hold at the end of the stage                +1.5, +1.7 ps   +0.7, +0.6 ps
 The nets still beyond 40 µm are trunk and branch nets that drive buffers, inverters, clock
 gates and tap buffers, not registers. The routed clock slew at TT is not known until a route
 and a sign-off run take this change; r57 went no further than the clock tree stage.
+
+Leaves across a macro (r79)
+---------------------------
+
+Run r76 read 77.1 ps of clock slew at TT on two registers of replay bank 1's age matrix,
+``g_select[16].older_than[9]`` and ``g_select[47].older_than[24]``, against 60 ps. Their leaf
+in r74, read from its clock tree database and from its final database (the routed wire by
+layer, the path resistance and Elmore delay from r76's TT extraction):
+
+=================================================  ==========================================
+Leaf ``clknet_leaf_114_u_replay.g_bank[1].age_clk``  r74
+=================================================  ==========================================
+Buffer                                             BUFx8 at (135.2, 101.4) um, the same after
+                                                   routing (101.7)
+Loads                                              5 registers and 1 dummy inverter: 3
+                                                   registers at x 125.6 to 126.2 um, 12 to
+                                                   14 um away; the two failing ones at
+                                                   (157.1, 103.5) um, 24 um away
+Between them                                       the replay bank 1 macro pair, x 137.7 to
+                                                   154.4 um, y 94.0 to 122.0 um
+Half-perimeter                                     37.9 um
+Routed wire                                        90.7 um: 36.2 on M2, 53.1 on M3, 1.4 on M4,
+                                                   running 25 um south round the macros to
+                                                   y 77.4 um and back
+Path resistance, Elmore delay at TT                2.9 kOhm and 24.9 ps to the two far pins;
+                                                   0.6 to 0.7 kOhm and 6.4 ps to the near ones
+Clock slew at TT (r76)                             77.1 ps at the far pins, 38.3 ps at the
+                                                   near ones
+=================================================  ==========================================
+
+The leaf was not moved by the existing repairs: its farthest register lay 24.1 um from the
+buffer, under the 25 um of ``leaf_recentre_span``, and its placement estimate (clock wires at
+M5's resistance, straight) was within the stage's slew limit. The macros block M1 to M4, and
+leaf nets route on the signal layers, so a leaf wire between points on either side of a macro
+runs round it. Of the 1,567 register leaves of r74, this one read worst at TT (the next 34.7
+ps); leaves with registers 30 to 40 um away but no macro between read 32 ps at most.
+
+The stage now keeps every register on a leaf whose buffer stands on its own side of the macros
+(``flow/cts.tcl``, setting ``leaf_macro_tolerance``). A register counts as across a macro from
+its leaf buffer when both L-shaped wires between the two pins cross a macro's inside. The leaf
+moves of the stage pass over leaves across a macro, and a new step after the leaf buffer moves
+takes each register still across one to a leaf of its tree on its own side whose arrival lies
+within 15 ps of its old leaf's; the rest get a new leaf buffer of their old leaf's size at
+their median, fed from the old leaf buffer's input net, one buffer for each group on one side.
+The count is printed again after the input taps and legalization.
+
+Run r79 is the flow from the clock tree stage at commit ca37c9e, on r74's scan database (the
+stages before it are unchanged), 8 threads for the tree:
+
+=================================================  ==============  ==============
+Clock tree stage, placement parasitics             r74             r79
+=================================================  ==============  ==============
+Registers moved to a nearer leaf (first pass)      32              10
+Leaf buffers moved to their registers' median      46              43
+Registers across a macro from their leaf buffer    --              37: 14 moved,
+                                                                   23 on 5 new
+                                                                   leaf buffers
+The same after input taps and legalization         --              2
+Port registers of clk from the mean                -25.5 to        -25.6 to
+                                                   +38.0 ps        +37.9 ps
+Worst register clock pin slew at SS                58.3 ps         58.3 ps
+Input capture registers on taps                    1,762           1,724
+Hold buffers                                       2,921           2,833
+Setup, hold at the end of the stage                +0.2, +2.3 ps   +2.9, -4.7 ps
+Stage time                                         1,003 s         1,113 s
+=================================================  ==============  ==============
+
+The two failing registers now hang on ``clkbuf_split_0`` (BUFx8 at (157.3, 104.0) um, fed from
+the branch buffer beside them at (156.5, 108.0) um). The other new leaf buffers serve probe
+FIFO registers right of replay bank 0's macros (3 buffers, 8 registers) and 13 data registers
+of merge bank 4 left of its macro. The two registers left after legalization are
+``u_probe.fifo_meta[229]`` and ``[231]``, whose leaf buffer stands 0.1 um inside the top of
+replay bank 0's macro row (y 121.9 against 122.0 um), so their wire's way round is about 4 um.
+The one hold miss at the end of the stage (-4.7 ps at FF, a scan path into merge bank 7's
+``data_q[16]``) lies on a tree that the change did not touch; global route repairs hold again.
+
+Global route of r79 ended with no overflow, setup +13.8 ps (r74 -4.7 ps) and TNS 0, but hold
+-20.3 ps at FF (r74 +8.5 ps). After its last setup repair 403 hold endpoints missed on the
+second route's parasitics (r74: 18), one over ``last_hold_endpoint_limit`` (400), so the last
+hold repair ran on placement parasitics, which read the gated trees' clocks up to 90 ps
+earlier at FF than the route does (``claim_record[25]`` captured at 331.4 ps against a launch
+at 242.3 ps; replay bank 1's age-matrix leaves at 308 to 354 ps). Its detailed route was
+stopped in its first iteration. The limit is now 2,000: r19's repair on route parasitics took
+369 endpoints with 1,187 hold buffers in a stage of 1,467 s. The stage runs again on r79's
+clock tree database as r80.

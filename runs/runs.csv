@@ -75,3 +75,6 @@ r74,231c05a,full flow from an empty build folder with the configuration handshak
 r75,231c05a,threshold repair (make vt) of r74's route: 1 setup and 5 slew swaps (1 back) and 11 hold swaps with no new route; routed timing of the final database from the flow's extraction,4,-0.0879,-8.3561,0.0010,0,0,15192,,closure_pass.rst
 r76,469453d,signoff run --record on r75's final database (r74's route after the threshold repair; RTL with the configuration handshake fix),4,-0.0879,-7.634,0.0007,,0,15192,,closure_pass.rst
 r77,469453d,signoff run --only crossings on r75's final database with the corrected crossing entry of the APB reset synchronizer (no record),4,,,,,,,,closure_pass.rst
+r78,8879e43,signoff run --record on r75's final database with the corrected crossing entry: SIGNOFF OPEN (25 passed; open: slack clocks electrical),4,-0.0879,-7.634,0.0007,,0,15192,,closure_pass.rst
+r79,ca37c9e,clock tree stage with no register on a leaf buffer across a macro (37 registers: 14 moved and 23 on 5 new leaf buffers) on r74's scan database; placement parasitics,4,0.0029,0,-0.0047,,,14608,,clock_tree.rst
+r79,ca37c9e,global route of r79's clock tree database: last hold repair fell back to placement parasitics at 403 hold endpoints; detailed route stopped in its first iteration,4,0.0138,0,-0.0203,0,,15121,,clock_tree.rst

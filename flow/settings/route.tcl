@@ -66,8 +66,12 @@ set hold_margin 15.0
 # route on run r16
 set hold_setup_margin 50.0
 # The last hold repair runs on global-route parasitics with at most this many hold endpoints
-# missing, since each hold buffer then reroutes its nets (seconds a buffer at this size)
-set last_hold_endpoint_limit 400
+# missing, since each hold buffer then reroutes its nets, and on placement parasitics beyond.
+# Placement parasitics read the gated trees' clock, such as a replay bank's age_clk, up to
+# 90 ps earlier at FF than the route does: on r79, 403 endpoints missed, the repair fell back
+# to them, and the stage ended at -20.3 ps of hold. On r19 the repair on route parasitics took
+# 369 endpoints with 1,187 hold buffers within a 1,467 s stage.
+set last_hold_endpoint_limit 2000
 
 # Detailed routing
 set droute_end_iteration 64
