@@ -32,9 +32,10 @@ by 87.9 ps (336 endpoints, the age-matrix select and the replay wakeup loop), sl
 at SS (up to 398 ps) and clock slew at TT by 17.1 ps (77.1 ps on 2 pins of a replay age-matrix
 leaf), each under its row of signoff/pending. Hold is met at +0.7 ps. Crossings failed because
 the new synchronizer's entry in signoff/vlu.toml named the launching flop by its RTL name,
-which synthesis had replaced by that of its output net (`apb_reset_n`). With the entry
-corrected, a run of the crossings check alone on the same database (r77, without --record)
-passed 9 of 9; no full recorded run has been made with it.
+which synthesis had replaced by that of its output net (`apb_reset_n`). Run r78, a full
+`signoff run --record` at commit 8879e43 with the entry corrected, on the same database:
+**SIGNOFF OPEN**, 25 checks pass, crossings 9 of 9, and setup, clock slew and slew open
+under their rows with r76's figures.
 The project's own checks pass on the same database: scan shift through every chain, SLVT share
 5.57%, floorplan, and the reset in four states on the RTL. runs/signoff.csv holds r76's
 figures, and runs/closure_pass.rst compares them with r72's (r70's route, the RTL before the
@@ -78,9 +79,9 @@ minutes at 8 parallel checks. The same flow ran in about half the time on the ma
 | Coverage | 90% of lines and branches | 100% | f05, 231c05a |
 | Replay protocol (Murphi) | no error or deadlock | both models pass, both faulty variants fail | `make model`, df77783 |
 
-Passed in r76: lock, size, placement, structure, design, grid, macros, equiv, coverage, bench,
-parasitics, corners, lvs, routing, rtl, power, gatesim, drc, ir, mutants, exceptions,
-constrained, sdc and goals. Run r72 (r70's route, commit 53f5162, the RTL before the fix) read
+Passed in r78: lock, size, placement, structure, design, grid, macros, crossings, equiv,
+coverage, bench, parasitics, corners, lvs, routing, rtl, power, gatesim, drc, ir, mutants,
+exceptions, constrained, sdc and goals (r76 passed the same but crossings). Run r72 (r70's route, commit 53f5162, the RTL before the fix) read
 -120.1 ps setup, +7.7 ps hold, 166 slew pins at SS and 62.8 ps clock slew. The earlier routed runs r47 (r45's route, commit a1763e0) and r58 (r55's
 route, commit 839cd87) read -59.6 and -130.8 ps setup; r58 also read -5.3 ps hold at FF,
 115 slew pins, 81.3 ps clock slew and four M3 spacing violations.
@@ -118,6 +119,7 @@ r45 and r47 (runs/closure_pass.rst) were the first routed build and sign-off run
 | Hold buffers | scan chains stitched again by clock leaf after the tree; write clocks lead by 80 ps | 6,355 to 3,026 hold buffers at the clock tree stage (r28 against r29); r26 inserted 1,385 there | r29, runs/hold_buffers.rst |
 | Clock slew | leaf repair in the clock tree stage | worst register clock slew at SS 65.8 to 49.0 ps (placement parasitics); the 75 ps at TT came from one 87 µm leaf | r30, runs/clock_tree.rst |
 | Clock slew | leaf buffers more than 25 µm from their farthest register moved to the registers' median (f7631ab) | r58's 81.3 ps at TT sat on a crossbar leaf 31 to 46 µm from its buffer; at the clock tree stage 34 leaves moved, their farthest register from 57.3 to 29.5 µm; not routed | r57, runs/clock_tree.rst |
+| Clock slew | no register on a leaf whose buffer stands across a macro from it (ca37c9e) | r76's 77.1 ps at TT sat on a leaf that ran round replay bank 1's macro pair (90.7 µm of wire for 37.9 µm half-perimeter); at the clock tree stage 37 registers were across a macro, 14 moved to a leaf on their side and 23 got 5 new leaf buffers; not routed | r79, runs/clock_tree.rst |
 | Static IR drop | at most 2.5% per rail | 0.92% (6.44 mV), worst rail | r72, 53f5162 |
 | Routing | global-route adjustments 0.50, 0.40 and 0.25 on M2 to M4 | r26's global-route stage stopped on GRT-0232; the first route's overflow rose from 32 to 376, nearly all on M6 (r34), so the flow is back at r19's adjustments | r26, r34, runs/closure_pass.rst |
 | Global-route passes | the hold repair runs inside an incremental route, and every incremental route allows the first route's overflow | at r19's adjustments, r37's last repair stopped on GRT-0232 after a second route from scratch; with the change (r38) the last setup repair began at +2.6 ps in func and ended at +40.3 ps | r37, r38, runs/closure_pass.rst |
@@ -162,9 +164,12 @@ Open:
 - Slew: 166 pins over 320 ps at SS on r70's route (r72), up to 453 ps; the threshold repair
   swapped every LVT driver of an over-limit net to SLVT, and the rest need buffers and so a
   new route.
-- Clock slew at TT: 62.8 ps on 2 `u_merge.xbar_data` clock pins (r72), down from 81.3 ps on 6
-  with the leaf buffers moved to their registers (f7631ab); the remaining leaf has not been
-  read.
+- Clock slew at TT: 77.1 ps on 2 age-matrix registers of replay bank 1 (r76, r78), after
+  62.8 ps on 2 `u_merge.xbar_data` clock pins (r72) and 81.3 ps on 6 (r58). The r76 leaf was
+  read: its buffer stood left of the bank's macro pair and the two registers right of it, so
+  the routed wire ran 25 µm round the macros on M2 and M3 (runs/clock_tree.rst). The clock tree
+  stage now keeps each register on a leaf on its own side of the macros (ca37c9e); the flow
+  with it has not been routed yet.
 - Two rows of signoff/pending (hold at FF and the M3 spacing violations) no longer fail in r72
   and are removed after it; only a partial run (r73: slack, routing, clocks, electrical) has
   been made with the new pending file, and no full `--record` run.
