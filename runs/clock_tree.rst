@@ -226,7 +226,8 @@ in r74, read from its clock tree database and from its final database (the route
 layer, the path resistance and Elmore delay from r76's TT extraction):
 
 =================================================  ==========================================
-Leaf ``clknet_leaf_114_u_replay.g_bank[1].age_clk``  r74
+Leaf of the two failing registers                  r74: ``clknet_leaf_114`` of
+                                                   ``u_replay.g_bank[1].age_clk``
 =================================================  ==========================================
 Buffer                                             BUFx8 at (135.2, 101.4) um, the same after
                                                    routing (101.7)
@@ -301,3 +302,30 @@ at 242.3 ps; replay bank 1's age-matrix leaves at 308 to 354 ps). Its detailed r
 stopped in its first iteration. The limit is now 2,000: r19's repair on route parasitics took
 369 endpoints with 1,187 hold buffers in a stage of 1,467 s. The stage runs again on r79's
 clock tree database as r80.
+
+Global route of r80 at commit 7363dca repeated r79's figures to the last setup repair (403
+hold endpoints missing on the second route's parasitics) and then repaired hold on those
+parasitics:
+
+=================================================  ==============  ==============  ==============
+Global route                                       r74             r79             r80
+=================================================  ==============  ==============  ==============
+Last hold repair on parasitics of                  route           placement       route
+Hold endpoints missing before it                   18              403             403
+Hold instances in the database (``hold*``)         6,249           5,019           6,469
+Setup, TNS at the end                              -4.7 ps,        +13.8 ps, 0     +7.0 ps, 0
+                                                   -4.7 ps
+Hold at the end (FF, scan enable free)             +8.5 ps         -20.3 ps        -8.7 ps
+Cells over capacity                                0               0               0
+Design area, utilization                           15,192 um2,     15,121 um2,     15,227 um2,
+                                                   66%             66%             66%
+Stage time                                         4,642 s         5,320 s         6,970 s
+=================================================  ==============  ==============  ==============
+
+The last hold repair of r80 found 863 endpoints within its 15 ps margin, from -20.3 ps
+(TNS -2,113 ps), took 2,139 s and stopped at -5.6 ps by its own reckoning (RSZ-0064). The
+endpoints still under 0 ps are two scan-shift paths into replay bank 1's age matrix,
+``g_select[55].older_than[41]`` at -8.7 ps and ``g_select[62].older_than[31]`` at -5.6 ps,
+whose clock comes through the branch buffer that stands right of the bank's macro pair and
+drives 15 leaves left of it. The leaf rule of ca37c9e does not move branch buffers. r80's
+database has not been routed in detail: the route takes about three hours on this machine.

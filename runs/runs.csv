@@ -78,3 +78,4 @@ r77,469453d,signoff run --only crossings on r75's final database with the correc
 r78,8879e43,signoff run --record on r75's final database with the corrected crossing entry: SIGNOFF OPEN (25 passed; open: slack clocks electrical),4,-0.0879,-7.634,0.0007,,0,15192,,closure_pass.rst
 r79,ca37c9e,clock tree stage with no register on a leaf buffer across a macro (37 registers: 14 moved and 23 on 5 new leaf buffers) on r74's scan database; placement parasitics,4,0.0029,0,-0.0047,,,14608,,clock_tree.rst
 r79,ca37c9e,global route of r79's clock tree database: last hold repair fell back to placement parasitics at 403 hold endpoints; detailed route stopped in its first iteration,4,0.0138,0,-0.0203,0,,15121,,clock_tree.rst
+r80,7363dca,global route of r79's clock tree database with the last hold repair on route parasitics up to 2000 missing endpoints (403); no detailed route yet,4,0.0070,0,-0.0087,0,,15227,,clock_tree.rst
