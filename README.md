@@ -52,6 +52,13 @@ each replay bank's logic together (runs/closure_pass.rst).
 The kit-update ECO (`make eco`) starts from the frozen design's final database, so it takes the
 fix with the rebuild. It was not run on r74's database.
 
+The flow at the current commit is not yet routed. The clock tree stage now keeps each register
+on a leaf on its own side of the macros (ca37c9e, for r76's clock slew), and global route
+repairs hold on route parasitics up to 2,000 missing endpoints. Its global route (r80) reads
++7.0 ps setup, -8.7 ps hold on two scan-shift endpoints, no overflow (runs/clock_tree.rst);
+detailed route, threshold repair and sign-off of this build have not been run, so the figures
+below are r76's and r78's.
+
 Whole flow of r74 on this machine, 8 threads for the stages and 14 for routing: synthesis
 135 s, floorplan 13 s, grid 73 s, placement 1,124 s, scan 31 s, clock tree 1,003 s, global
 route 4,642 s, detailed route 11,028 s (peak 34.0 GB), routed extraction 274 s, threshold
