@@ -35,14 +35,17 @@ EXTRACT_INPUTS := $(PLATFORM) $(SDC) flow/settings/route.tcl flow/extract.tcl fl
 REPAIR_INPUTS := $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(PLATFORM) $(SDC) flow/settings/route.tcl flow/repair.tcl \
 	flow/worker_edges.tcl
 VT_INPUTS := $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(PLATFORM) $(SDC) flow/settings/route.tcl flow/vt_repair.tcl
+HOLD_INPUTS := $(BUILD)/8_vt.odb $(BUILD)/8_route.spef $(PLATFORM) $(SDC) flow/settings/route.tcl flow/settings/hold_eco.tcl \
+	flow/hold_eco.tcl flow/worker_edges.tcl
 # The final views come from the threshold repair of the detailed route, which changes no wire.
+# FINAL_FROM=8_hold takes the hold ECO after it (make hold), which has not yet run to its end.
 # The post-route repair's route over the existing one left r45's routed setup at -166.1 ps
 # against -59.6 ps and hold at -34.6 ps (r48), and r63's did not converge, so
 # FINAL_FROM=8_repair takes it only by choice; FINAL_FROM=8_route takes the route as it stands.
 FINAL_FROM ?= 8_vt
 FINAL_INPUTS := $(BUILD)/$(FINAL_FROM).odb $(PLATFORM) flow/settings/route.tcl flow/final.tcl
 
-.PHONY: flow synth floorplan pdn place scan cts groute route repair vt final gds signoff check-floorplan check-scan picture routed-picture model bench ci clean FORCE
+.PHONY: flow synth floorplan pdn place scan cts groute route repair vt hold final gds signoff check-floorplan check-scan picture routed-picture model bench ci clean FORCE
 
 flow: gds $(BUILD)/9_final.spef
 
@@ -56,6 +59,7 @@ groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
 repair: $(BUILD)/8_repair.odb
 vt: $(BUILD)/8_vt.odb
+hold: $(BUILD)/8_hold.odb
 final: $(BUILD)/9_final.odb $(BUILD)/9_final.spef
 gds: $(BUILD)/9_final.gds
 
@@ -77,6 +81,7 @@ $(BUILD)/8_route.inputs: $(DROUTE_INPUTS)
 $(BUILD)/8_route_rc.inputs: $(BUILD)/8_route.odb $(EXTRACT_INPUTS)
 $(BUILD)/8_repair.inputs: $(REPAIR_INPUTS)
 $(BUILD)/8_vt.inputs: $(VT_INPUTS)
+$(BUILD)/8_hold.inputs: $(HOLD_INPUTS)
 $(BUILD)/9_final.inputs: $(FINAL_INPUTS)
 $(BUILD)/9_final_rc.inputs: $(BUILD)/9_final.odb $(EXTRACT_INPUTS)
 
@@ -124,6 +129,10 @@ $(BUILD)/8_repair.odb: $(BUILD)/8_repair.inputs
 # Threshold swaps on the detailed route's extraction, with no new route
 $(BUILD)/8_vt.odb: $(BUILD)/8_vt.inputs
 	$(call stage,8_vt,$(OPENROAD) flow/vt_repair.tcl)
+
+# Hold ECO on the routed database: delay buffers ahead of the endpoints left under the target
+$(BUILD)/8_hold.odb: $(BUILD)/8_hold.inputs
+	$(call stage,8_hold,env REPAIR_LOG=$(BUILD)/logs/8_hold.log $(OPENROAD) flow/hold_eco.tcl)
 
 $(BUILD)/9_final.odb: $(BUILD)/9_final.inputs
 	$(call stage,9_final,env FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl)
