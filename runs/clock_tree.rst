@@ -329,3 +329,76 @@ endpoints still under 0 ps are two scan-shift paths into replay bank 1's age mat
 whose clock comes through the branch buffer that stands right of the bank's macro pair and
 drives 15 leaves left of it. The leaf rule of ca37c9e does not move branch buffers. r80's
 database has not been routed in detail: the route takes about three hours on this machine.
+
+Detailed route of r80 (r81) and its threshold repair (r82)
+-----------------------------------------------------------
+
+r81 routed r80's global route in detail at commit 8a8c262 (the flow of 7363dca), 14 threads:
+13,911 s, peak 34.4 GB. The route stopped at its cap of 28 iterations with **2 violations**, both
+M3 spacing against VDD (nets ``_010563_`` at x 126.9 um and
+``u_replay.g_bank[1].g_select[50].older_than[52]`` at x 164.7 um, y 88.3 to 88.8 um); r74's
+route had ended clean after 17. The threshold repair (r82, ``make vt``, 3,265 s) swapped 15
+cells for setup and slew and 359 buffers and inverters to a slower flavour for hold, and the
+final stage wrote the views from it. The flow's extraction reads:
+
+=================================================  ==============  ==============  ==============
+Flow's extraction                                  r74 routed      r81 routed      r82 final
+=================================================  ==============  ==============  ==============
+Setup WNS at SS                                    -87.9 ps        -101.7 ps       -101.7 ps
+Setup endpoints, TNS                               358, -8.36 ns   236, -5.76 ns   233, -5.56 ns
+Hold WNS at FF (scan enable free)                  -1.1 ps         -13.8 ps        -13.8 ps
+Hold endpoints                                     1               32              4
+Slew violations                                    97              78              46
+Route violations                                   0               2               2
+=================================================  ==============  ==============  ==============
+
+A partial sign-off run on r82's final database (``signoff run --only clocks,slack,electrical``
+at 8a8c262, no record) read setup at SS -101.7 ps on 233 endpoints, slew 36 pins over at SS
+(worst 401.6 ps), and **hold at FF -18.3 ps on 349 endpoints** (57 at TT, -4.9 ps), where r76
+read +0.7 ps.
+
+Two regressions came with the new tree, and neither is the leaf rule itself:
+
+- Hold at input ports. The worst hold paths run from ``l1_rsp_data`` into
+  ``u_extract.response_word``. These capture registers hang on input tap buffers (the stage's
+  step that clocks input capture registers ahead of the mean), and 21 of them, among them
+  ``input_tap_152_buffer``, are fed from ``u_replay.g_bank[1].u_sram_hi.u_macro_wclk_buffer``,
+  the buffer of one macro clock pin. That net carries 76.8 fF, and the capture clock reaches
+  the registers at 327 ps at FF against a reference (the mean register arrival) of 237.8 ps in
+  sign-off, 89 ps late where the step meant them to lead. The flow's own sessions read the
+  reference at 257.3 ps and the path at +1.1 ps, which is why neither the flow's hold repair nor
+  the threshold repair took it. r74 also had 44 of its 166 input taps on macro clock nets, so
+  the step has always been free to take them; the new placement of the tree made it pile them
+  on one pin.
+- Setup on the wakeup loop. The worst path, ``g_bank[1].g_half[0].fill_copy_mshr[0]`` into the
+  bank's ``u_sram_lo`` read address, is launched from ``input_tap_101_buffer``, which in r81
+  hangs off ``u_merge.g_bank[3].u_sram.u_macro_wclk_buffer`` (r74: off the register tree).
+  Launch and capture then part at the clock port, so the path loses the 24.7 ps of
+  reconvergence credit that r74's had, and launches 7.5 ps after its capture instead of 12.3 ps
+  before it. The age-matrix select, r76's worst group, improved from -87.9 to -68.6 ps.
+
+The cause to mend in the clock tree stage is therefore the input taps' choice of net: a tap on
+a macro clock pin's net loads that pin and leaves its registers without a common path to the
+rest. The clock slew that the leaf rule was made for is read by the ``clocks`` check below.
+
+Hold ECO on the routed database (``make hold``)
+-----------------------------------------------
+
+``flow/hold_eco.tcl`` (stage 8_hold, outside ``make flow``) buffers, on the routed database
+after the threshold repair, each endpoint under that repair's hold target (8 ps at FF or TT on
+the flow's extraction) with RVT ``BUFx2`` cells in series ahead of its pin alone, legalizes only
+the new cells, clears the wires of the changed nets and of the nets that the detailed route
+left in violation, and routes them again over the existing route. What has run:
+
+- On a copy of r75's database with the target lowered to 5 ps (3 endpoints, one buffer each,
+  +10.5 ps apiece at FF), to the filler placement after the incremental global route (763 s at
+  2 threads). A first attempt stopped there on DPL-0050: the threshold repair leaves RVT cells
+  in the rows, so the stage's filler list carries the RVT fillers too.
+- On r82's database: 25 endpoints under 8 ps, 31 buffers, no endpoint passed over for setup,
+  hold at FF from -13.8 to +8.0 ps on the flow's reading with the changed nets unextracted;
+  56 changed nets and the 2 nets in violation cleared, pin access at 1,175 s. Its detailed
+  route had not ended when this record was written, so its result is not known.
+
+The stage answers the flow's own hold reading. It does not reach the 349 endpoints that
+sign-off reads under 0 ps on r82, which the flow reads at +1.1 ps and better; their cause lies
+in the clock tree stage (above).

@@ -79,3 +79,5 @@ r78,8879e43,signoff run --record on r75's final database with the corrected cros
 r79,ca37c9e,clock tree stage with no register on a leaf buffer across a macro (37 registers: 14 moved and 23 on 5 new leaf buffers) on r74's scan database; placement parasitics,4,0.0029,0,-0.0047,,,14608,,clock_tree.rst
 r79,ca37c9e,global route of r79's clock tree database: last hold repair fell back to placement parasitics at 403 hold endpoints; detailed route stopped in its first iteration,4,0.0138,0,-0.0203,0,,15121,,clock_tree.rst
 r80,7363dca,global route of r79's clock tree database with the last hold repair on route parasitics up to 2000 missing endpoints (403); no detailed route yet,4,0.0070,0,-0.0087,0,,15227,,clock_tree.rst
+r81,8a8c262,detailed route of r80's global route: stopped at 28 iterations with 2 M3 spacing violations against VDD; routed extraction,4,-0.1017,-5.757,-0.0138,,2,15227,,clock_tree.rst
+r82,8a8c262,threshold repair of r81 (15 swaps for setup and slew and 359 for hold) and final views; signoff run --only clocks slack electrical (no record): hold -18.3 ps at FF on 349 endpoints (input taps on a macro clock pin),4,-0.1017,-5.563,-0.0183,,2,15227,,clock_tree.rst

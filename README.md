@@ -52,12 +52,16 @@ each replay bank's logic together (runs/closure_pass.rst).
 The kit-update ECO (`make eco`) starts from the frozen design's final database, so it takes the
 fix with the rebuild. It was not run on r74's database.
 
-The flow at the current commit is not yet routed. The clock tree stage now keeps each register
-on a leaf on its own side of the macros (ca37c9e, for r76's clock slew), and global route
-repairs hold on route parasitics up to 2,000 missing endpoints. Its global route (r80) reads
-+7.0 ps setup, -8.7 ps hold on two scan-shift endpoints, no overflow (runs/clock_tree.rst);
-detailed route, threshold repair and sign-off of this build have not been run, so the figures
-below are r76's and r78's.
+The flow at the current commit has been routed (r81) but not signed off. The clock tree stage
+keeps each register on a leaf on its own side of the macros (ca37c9e, for r76's clock slew), and
+global route repairs hold on route parasitics up to 2,000 missing endpoints (r80). The detailed
+route r81 stopped at its cap of 28 iterations with 2 M3 spacing violations against VDD, and
+after the threshold repair (r82) a partial sign-off run (`--only clocks,slack,electrical`, no
+record) read setup -101.7 ps on 233 endpoints, 36 slew pins over at SS and **hold -18.3 ps at
+FF on 349 endpoints**, all worse than r76 but slew. The hold misses are input-port paths whose
+capture registers hang on input taps fed from one macro clock pin's buffer, and the setup
+figure is a wakeup-loop path launched from such a tap (runs/clock_tree.rst, "Detailed route
+of r80"). The figures below stay r76's and r78's until that is mended and built again.
 
 Whole flow of r74 on this machine, 8 threads for the stages and 14 for routing: synthesis
 135 s, floorplan 13 s, grid 73 s, placement 1,124 s, scan 31 s, clock tree 1,003 s, global
@@ -175,8 +179,10 @@ Open:
   62.8 ps on 2 `u_merge.xbar_data` clock pins (r72) and 81.3 ps on 6 (r58). The r76 leaf was
   read: its buffer stood left of the bank's macro pair and the two registers right of it, so
   the routed wire ran 25 µm round the macros on M2 and M3 (runs/clock_tree.rst). The clock tree
-  stage now keeps each register on a leaf on its own side of the macros (ca37c9e); the flow
-  with it has not been routed yet.
+  stage now keeps each register on a leaf on its own side of the macros (ca37c9e). Its build
+  (r79 to r82) is routed, but with 2 route violations, setup at -101.7 ps and hold at -18.3 ps
+  in a partial sign-off run, because the stage's input taps took a macro clock pin's net for 21
+  input capture registers. The input taps' choice of net is the next change to the stage.
 - Two rows of signoff/pending (hold at FF and the M3 spacing violations) no longer fail in r72
   and are removed after it; only a partial run (r73: slack, routing, clocks, electrical) has
   been made with the new pending file, and no full `--record` run.
@@ -228,6 +234,7 @@ timing-driven global placement.
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make scan`, `make cts`, `make groute`, `make route`, `make repair`, `make vt`, `make final`, `make gds` | one flow stage each, with a database in build/vlu/; a stage is redone when the content of its inputs changes |
+| `make hold` | the hold ECO on the routed database (flow/hold_eco.tcl): delay buffers ahead of the endpoints under the threshold repair's target, and a route of the changed nets and of those that the detailed route left in violation; outside `make flow` (`FINAL_FROM=8_hold` takes it), and not yet run to its end (runs/clock_tree.rst) |
 | `make rc-calibration` | fits flow/settings/layer_rc.csv to the extraction of a build folder's detailed route |
 | `make repair` | extracts the routed database (8_route.spef), repairs it on that SPEF at SS, TT and FF, and routes again the changed nets and the nets that end a wire on a router worker's edge over one of their pins (8_repair.odb) |
 | `make vt` | extracts the routed database (8_route.spef) and repairs it on that SPEF at SS, TT and FF by threshold swaps alone, which change no wire (8_vt.odb, with the swaps in reports/8_vt_swaps.txt) |
