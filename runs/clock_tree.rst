@@ -379,7 +379,9 @@ Two regressions came with the new tree, and neither is the leaf rule itself:
 
 The cause to mend in the clock tree stage is therefore the input taps' choice of net: a tap on
 a macro clock pin's net loads that pin and leaves its registers without a common path to the
-rest. The clock slew that the leaf rule was made for is read by the ``clocks`` check below.
+rest. The ``clocks`` check of that run, which judges the clock slew that the leaf rule was made for,
+had not ended after 48 minutes when this record was written, so r82's clock slew at TT is not
+known.
 
 Hold ECO on the routed database (``make hold``)
 -----------------------------------------------

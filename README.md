@@ -58,7 +58,8 @@ global route repairs hold on route parasitics up to 2,000 missing endpoints (r80
 route r81 stopped at its cap of 28 iterations with 2 M3 spacing violations against VDD, and
 after the threshold repair (r82) a partial sign-off run (`--only clocks,slack,electrical`, no
 record) read setup -101.7 ps on 233 endpoints, 36 slew pins over at SS and **hold -18.3 ps at
-FF on 349 endpoints**, all worse than r76 but slew. The hold misses are input-port paths whose
+FF on 349 endpoints**, all worse than r76 but slew; its clocks check had not ended, so the
+clock slew of the new tree is not yet known. The hold misses are input-port paths whose
 capture registers hang on input taps fed from one macro clock pin's buffer, and the setup
 figure is a wakeup-loop path launched from such a tap (runs/clock_tree.rst, "Detailed route
 of r80"). The figures below stay r76's and r78's until that is mended and built again.
