@@ -701,8 +701,21 @@ report_step "macro clock taps"
 # registers at the target lead over the mean. A register is taken only if its setup slack
 # leaves room for the earlier clock.
 
+# Return true if a net reaches a macro pin, as a macro clock pin's own net does
+proc reaches_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Return the net driven by a tree buffer or clock gate output and every net below it, through
-# tree buffers, each with its driver's place and its arrival at the slow corner
+# tree buffers, each with its driver's place and its arrival at the slow corner. A macro clock
+# pin's net is left out: it carries the macro's large pin load on a target of its own, ahead
+# of the registers, and a register tapped from it shares no tree with the registers of its
+# paths below the macro buffer's input.
 proc tree_taps {source} {
     set found {}
     set nets [list $source]
@@ -716,7 +729,7 @@ proc tree_taps {source} {
                 set inst [$iterm getInst]
                 if {[string match BUF* [[$inst getMaster] getName]]} {
                     set output [[$inst findITerm Y] getNet]
-                    if {$output ne "NULL"} {
+                    if {$output ne "NULL" && ![reaches_macro $output]} {
                         lappend nets $output
                     }
                 }
@@ -750,15 +763,21 @@ proc clock_port {net} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Return the tap within reach of a point whose arrival is nearest the wanted one, or nothing
-proc nearest_input_tap {candidates x y wanted} {
-    global input_tap_reach input_tap_distance_cost dbu
+# Return the tap within reach of a point whose arrival is nearest the wanted one, or nothing.
+# A net that already feeds input_tap_max_per_net input tap buffers takes no more, unless it
+# is the one given as current, so that no tree net carries the wire of many taps.
+proc nearest_input_tap {candidates x y wanted {current ""}} {
+    global input_tap_reach input_tap_distance_cost input_tap_max_per_net input_tap_use dbu
     set best ""
     set best_cost 1e9
     foreach tap $candidates {
         lassign $tap net tap_x tap_y arrival
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
         if {$distance > $input_tap_reach} {
+            continue
+        }
+        if {$net ne $current && [dict exists $input_tap_use $net] &&
+            [dict get $input_tap_use $net] >= $input_tap_max_per_net} {
             continue
         }
         set cost [expr {abs($arrival - $wanted) + $input_tap_distance_cost * $distance}]
@@ -820,6 +839,7 @@ dict for {name iterm} $capture_pins {
 }
 set tree_candidates {}
 set input_buffers {}
+set input_tap_use {}
 set count 0
 dict for {key members} $groups {
     set source_name [lindex $key 0]
@@ -851,6 +871,7 @@ dict for {key members} $groups {
             continue
         }
         lassign $tap tap_net tap_arrival
+        dict incr input_tap_use $tap_net
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $input_tap_buffer] "input_tap_${count}_buffer"]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -882,11 +903,13 @@ for {set round 0} {$round < $input_tap_rounds} {incr round} {
         set error [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $input_target}]
         if {abs($error) > $input_tap_tolerance} {
             lassign [$buffer getLocation] x y
-            set tap [nearest_input_tap $candidates $x $y [expr {$tap_arrival - $error}]]
+            set input [$buffer findITerm A]
+            set tap [nearest_input_tap $candidates $x $y [expr {$tap_arrival - $error}] [$input getNet]]
             if {$tap ne ""} {
                 lassign $tap tap_net tap_arrival
-                set input [$buffer findITerm A]
                 if {[$input getNet] ne $tap_net} {
+                    dict incr input_tap_use [$input getNet] -1
+                    dict incr input_tap_use $tap_net
                     $input disconnect
                     $input connect $tap_net
                     incr moved
@@ -912,6 +935,21 @@ foreach entry $input_buffers {
 if {[llength $errors] > 0} {
     puts [format "Input capture registers on taps: %d, %+.1f to %+.1f ps from the register mean %.1f ps" \
         [llength $errors] [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $mean]
+}
+# Each input tap buffer's feeding net: how many taps the busiest takes, and how many hang on
+# a net that reaches a macro pin (a report, not a check)
+set feeds {}
+set on_macro 0
+foreach entry $input_buffers {
+    set net [[[lindex $entry 0] findITerm A] getNet]
+    dict incr feeds [$net getName]
+    if {[reaches_macro $net]} {
+        incr on_macro
+    }
+}
+if {[dict size $feeds] > 0} {
+    puts [format "Input tap buffers: %d on %d nets, at most %d on one, %d on a net that reaches a macro pin" \
+        [llength $input_buffers] [dict size $feeds] [tcl::mathfunc::max {*}[dict values $feeds]] $on_macro]
 }
 report_step "input capture taps"
 

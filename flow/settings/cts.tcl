@@ -89,6 +89,9 @@ set input_tap_buffer_delay 18.0
 set input_tap_bin 12.0
 set input_tap_max_sinks 16
 set input_tap_reach 40.0
+# At most this many input tap buffers on one tree net: each adds its input and up to the reach
+# of wire to the net, which slows the net's other loads
+set input_tap_max_per_net 4
 set input_tap_distance_cost 0.5
 set input_tap_rounds 3
 set input_tap_tolerance 6.0
