@@ -712,7 +712,8 @@ proc reaches_macro {net} {
 }
 
 # Return the net driven by a tree buffer or clock gate output and every net below it, through
-# tree buffers, each with its driver's place and its arrival at the slow corner. A macro clock
+# tree buffers, each with the places of its pins and its driver's arrival at the slow corner. A
+# tap may join a net beside any of its pins, not only its driver. A macro clock
 # pin's net is left out: it carries the macro's large pin load on a target of its own, ahead
 # of the registers, and a register tapped from it shares no tree with the registers of its
 # paths below the macro buffer's input.
@@ -739,9 +740,9 @@ proc tree_taps {source} {
             continue
         }
         set inst [$driver getInst]
-        lassign [$inst getLocation] x y
         set arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-        lappend found [list $net $x $y $arrival]
+        set points [lmap iterm [$net getITerms] {lrange [[$iterm getInst] getLocation] 0 1}]
+        lappend found [list $net $points $arrival]
     }
     return $found
 }
@@ -763,16 +764,24 @@ proc clock_port {net} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Return the tap within reach of a point whose arrival is nearest the wanted one, or nothing.
-# A net that already feeds input_tap_max_per_net input tap buffers takes no more, unless it
-# is the one given as current, so that no tree net carries the wire of many taps.
-proc nearest_input_tap {candidates x y wanted {current ""}} {
+# Return the tap within reach of a point whose arrival is nearest the wanted one and lies in
+# [low, high], or nothing. A net that already feeds input_tap_max_per_net input tap buffers
+# takes no more, unless it is the one given as current, so that no tree net carries the wire of
+# many taps.
+proc nearest_input_tap {candidates x y wanted low high {current ""}} {
     global input_tap_reach input_tap_distance_cost input_tap_max_per_net input_tap_use dbu
     set best ""
     set best_cost 1e9
     foreach tap $candidates {
-        lassign $tap net tap_x tap_y arrival
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        lassign $tap net points arrival
+        if {$arrival < $low || $arrival > $high} {
+            continue
+        }
+        set distance 1e9
+        foreach point $points {
+            lassign $point tap_x tap_y
+            set distance [expr {min($distance, (abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu))}]
+        }
         if {$distance > $input_tap_reach} {
             continue
         }
@@ -841,6 +850,7 @@ set tree_candidates {}
 set input_buffers {}
 set input_tap_use {}
 set count 0
+set no_tap 0
 dict for {key members} $groups {
     set source_name [lindex $key 0]
     if {![dict exists $tree_candidates $source_name]} {
@@ -866,8 +876,15 @@ dict for {key members} $groups {
         }
         set x [expr {$sum_x / [llength $part]}]
         set y [expr {$sum_y / [llength $part]}]
-        set tap [nearest_input_tap $candidates $x $y [expr {$input_target - $input_tap_buffer_delay}]]
+        # The registers' mean arrival on their leaves: a tap must bring them earlier than that
+        # by the tolerance, and no earlier than the early limit ahead of the register mean
+        set before [lmap member $part {get_property [get_pins [[[lindex $member 2] getInst] getName]/CLK] arrival_max_rise}]
+        set before [expr {[tcl::mathop::+ {*}$before] / [llength $before]}]
+        set low [expr {$mean - $input_tap_early_limit - $input_tap_buffer_delay}]
+        set high [expr {$before - $input_tap_tolerance - $input_tap_buffer_delay}]
+        set tap [nearest_input_tap $candidates $x $y [expr {$input_target - $input_tap_buffer_delay}] $low $high]
         if {$tap eq ""} {
+            incr no_tap [llength $part]
             continue
         }
         lassign $tap tap_net tap_arrival
@@ -880,31 +897,37 @@ dict for {key members} $groups {
         [$buffer findITerm A] connect $tap_net
         [$buffer findITerm Y] connect $clock_net
         set pins {}
+        set leaves {}
         foreach member $part {
             set iterm [lindex $member 2]
+            lappend leaves [list $iterm [$iterm getNet]]
             $iterm disconnect
             $iterm connect $clock_net
             lappend pins [get_pins [[$iterm getInst] getName]/CLK]
         }
-        lappend input_buffers [list $buffer $pins $tap_arrival $candidates]
+        lappend input_buffers [list $buffer $pins $tap_arrival $candidates $before $leaves]
         incr count
     }
 }
-puts "Placed $count input tap buffers"
+puts "Placed $count input tap buffers, $no_tap registers left on their leaves with no tap in reach and window"
 
-# Correct each buffer's tap from the mean arrival that its registers then show
+# Correct each buffer's tap from the mean arrival that its registers then show, within the
+# same window
 for {set round 0} {$round < $input_tap_rounds} {incr round} {
     estimate_parasitics -placement
     set moved 0
     set corrected {}
     foreach entry $input_buffers {
-        lassign $entry buffer pins tap_arrival candidates
+        lassign $entry buffer pins tap_arrival candidates before leaves
         set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-        set error [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $input_target}]
+        set now [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set error [expr {$now - $input_target}]
         if {abs($error) > $input_tap_tolerance} {
             lassign [$buffer getLocation] x y
             set input [$buffer findITerm A]
-            set tap [nearest_input_tap $candidates $x $y [expr {$tap_arrival - $error}] [$input getNet]]
+            set low [expr {$tap_arrival + $mean - $input_tap_early_limit - $now}]
+            set high [expr {$tap_arrival + $before - $input_tap_tolerance - $now}]
+            set tap [nearest_input_tap $candidates $x $y [expr {$tap_arrival - $error}] $low $high [$input getNet]]
             if {$tap ne ""} {
                 lassign $tap tap_net tap_arrival
                 if {[$input getNet] ne $tap_net} {
@@ -916,7 +939,7 @@ for {set round 0} {$round < $input_tap_rounds} {incr round} {
                 }
             }
         }
-        lappend corrected [list $buffer $pins $tap_arrival $candidates]
+        lappend corrected [list $buffer $pins $tap_arrival $candidates $before $leaves]
     }
     set input_buffers $corrected
     puts "Round $round of input taps moved $moved buffers"
@@ -924,6 +947,33 @@ for {set round 0} {$round < $input_tap_rounds} {incr round} {
         break
     }
 }
+
+# A buffer whose registers end no earlier than on their leaves, by the tolerance, or ahead of
+# the early limit gives its registers back to their leaves
+estimate_parasitics -placement
+set kept {}
+set reverted 0
+foreach entry $input_buffers {
+    lassign $entry buffer pins tap_arrival candidates before leaves
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set now [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$now > $before - $input_tap_tolerance || $now < $mean - $input_tap_early_limit} {
+        foreach leaf $leaves {
+            lassign $leaf iterm net
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set clock_net [[$buffer findITerm Y] getNet]
+        dict incr input_tap_use [[$buffer findITerm A] getNet] -1
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $clock_net
+        incr reverted
+    } else {
+        lappend kept $entry
+    }
+}
+set input_buffers $kept
+puts "Input tap buffers given back to their leaves: $reverted, kept: [llength $input_buffers]"
 estimate_parasitics -placement
 set mean [mean_register_arrival clk]
 set errors {}

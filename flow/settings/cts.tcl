@@ -92,6 +92,9 @@ set input_tap_reach 40.0
 # At most this many input tap buffers on one tree net: each adds its input and up to the reach
 # of wire to the net, which slows the net's other loads
 set input_tap_max_per_net 4
+# No tap puts its registers further ahead of the register mean than this (ps at the slow
+# corner), inside the 62.5 ps that sign-off allows a port register at every corner
+set input_tap_early_limit 45.0
 set input_tap_distance_cost 0.5
 set input_tap_rounds 3
 set input_tap_tolerance 6.0
