@@ -30,7 +30,10 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
 report_step "clock tree synthesis"
 
 # Read the constraints again with the tree built, so that the port budgets count from the
-# registers' mean clock arrival
+# registers' mean clock arrival, with the placement estimate in place, since the sign-off
+# helper picks the register nearest the mean when the SDC is read
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -697,9 +700,11 @@ report_step "macro clock taps"
 # from 0 ps at the register mean, so a capture register on a leaf later than the mean needs
 # that lateness again as hold delay at the fast corner, which the hold repair buys with a
 # chain of buffers per bit beside the pins. Each group of such registers within one bin gets
-# its own buffer, fed from the net of its own tree (gated or not) whose arrival puts the
-# registers at the target lead over the mean. A register is taken only if its setup slack
-# leaves room for the earlier clock.
+# its own buffer, fed from a net of its own tree (gated or not, never a macro clock pin's) whose
+# arrival puts the registers nearest the target lead over the mean. The tap must bring them
+# earlier than their leaves and no further ahead than the early limit; a group with no such
+# net in reach keeps its leaves. A register is taken only if its setup slack leaves room for
+# the earlier clock.
 
 # Return true if a net reaches a macro pin, as a macro clock pin's own net does
 proc reaches_macro {net} {

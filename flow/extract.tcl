@@ -12,9 +12,6 @@ read_db $build_dir/$stage.odb
 setup_design
 set reports $build_dir/reports
 file mkdir $reports
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -22,6 +19,15 @@ write_spef $build_dir/$stage.spef
 report_step "extraction"
 
 # Every corner reads the same parasitics, so that the fast corner's hold sees them too
+foreach corner $lib_corners {
+    read_spef -corner $corner $build_dir/$stage.spef
+}
+# The SDC's port delays refer to the register nearest the mean clock arrival, which the sign-off
+# helper picks when the SDC is read: read it with the parasitics in place, as sign-off does,
+# and the parasitics again after it, since its set_load is timed wrongly until they are.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 foreach corner $lib_corners {
     read_spef -corner $corner $build_dir/$stage.spef
 }

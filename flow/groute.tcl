@@ -26,10 +26,14 @@ while {[gets $stream line] >= 0} {
 close $stream
 set reports $build_dir/reports
 file mkdir $reports
+# The SDC's port delays refer to the register nearest the mean clock arrival, which the sign-off
+# helper picks when the SDC is read: read it with the placement estimate in place, not bare
+# pins, so that the register it picks lies near the mean with wires too.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $clock_wire_layer
 
 # Route globally, keeping the database for a look at any overflow
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

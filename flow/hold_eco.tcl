@@ -21,6 +21,12 @@ read_db $build_dir/8_vt.odb
 setup_design
 set reports $build_dir/reports
 file mkdir $reports
+# The SDC's port delays refer to the register nearest the mean clock arrival, which the sign-off
+# helper picks when the SDC is read: read it with the parasitics in place, as sign-off does,
+# and the parasitics again after it, since its set_load is timed wrongly until they are.
+foreach corner $lib_corners {
+    read_spef -corner $corner $build_dir/8_route.spef
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

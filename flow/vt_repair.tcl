@@ -19,9 +19,6 @@ read_db $build_dir/8_route.odb
 setup_design
 set reports $build_dir/reports
 file mkdir $reports
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 # A swap by the database drops the parasitics of the cell's nets from the timer, which then
 # reads them as bare pins; every round of swaps reads the extraction again
 proc refresh_parasitics {} {
@@ -29,6 +26,13 @@ proc refresh_parasitics {} {
         read_spef -corner $corner $::build_dir/8_route.spef
     }
 }
+# The SDC's port delays refer to the register nearest the mean clock arrival, which the sign-off
+# helper picks when the SDC is read: read it with the parasitics in place, as sign-off does,
+# and the parasitics again after it, since its set_load is timed wrongly until they are.
+refresh_parasitics
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 refresh_parasitics
 
 set block [ord::get_db_block]

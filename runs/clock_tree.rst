@@ -404,3 +404,45 @@ left in violation, and routes them again over the existing route. What has run:
 The stage answers the flow's own hold reading. It does not reach the 349 endpoints that
 sign-off reads under 0 ps on r82, which the flow reads at +1.1 ps and better; their cause lies
 in the clock tree stage (above).
+
+Input taps off the macro clock nets (r83, r84)
+----------------------------------------------
+
+The input tap step (clock tree stage) now takes its nets from the register trees alone: the
+walk below a tree's top stops at a net that reaches a macro pin, and one net feeds at most
+``input_tap_max_per_net`` (4) tap buffers. Both runs start from an empty build folder on this
+machine; their stages up to the scan database match r79's on every figure that the clock tree
+stage prints before its taps (37 registers across a macro, port registers of clk -25.6 to
++37.9 ps from the mean, worst register clock pin slew 58.3 ps at SS).
+
+- r83, commit 8df21f3 (exclusion and cap only): 164 taps on 62 nets, none on a macro net, but
+  the 1,724 registers on them ended at -96.3 to +74.6 ps from the register mean. With the
+  macro nets gone, the nets within reach of many groups were leaves later than the groups' own,
+  and the step took the nearest arrival even where it was later than the registers had; the
+  clocks check allows a port register 62.5 ps about the mean. Global route was stopped at its
+  start.
+- r84, commit 47435dc: a tap may join a net beside any of its pins, must bring its group at
+  least the tolerance (6 ps) earlier than its leaves and no further than 45 ps ahead of the
+  mean, keeps that window in its correction rounds, and gives its registers back to their
+  leaves if it ends outside it.
+
+=================================================  ==============  ==============  ==============
+Clock tree stage, placement parasitics             r79             r83             r84
+=================================================  ==============  ==============  ==============
+Input tap buffers                                  166             164             42
+Of them on a macro clock pin's net                 44 (in r82)     0               0
+Most taps on one net                               21 (in r82)     4               4
+Input capture registers on taps                    1,724           1,724           469
+Their arrival from the register mean               not printed     -96.3 to        -47.1 to
+                                                                   +74.6 ps        -5.1 ps
+Registers left on their leaves (no tap in window)  --              --              1,255
+Hold buffers                                       2,833           not read        3,079
+Setup, hold at the end of the stage                +2.9, -4.7 ps   +0.1, -4.7 ps   +0.1, -4.7 ps
+Stage time (8 threads)                             1,113 s         509 s           589 s
+=================================================  ==============  ==============  ==============
+
+r79's tap figures other than the count were not printed by its stage; the macro net and per-net
+counts are r82's (the same tree, read on its final database). Of r84's 116 taps first placed, 74
+ended outside their window and gave their registers back. The 1,255 capture registers that keep
+their leaves take hold delay from the hold repairs instead (246 buffers more than r79 at this
+stage).

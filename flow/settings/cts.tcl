@@ -73,9 +73,10 @@ set port_min_gain 5.0
 
 # Input capture taps. The registers of clk that capture inputs and clock later than the target
 # lead (ps) before the register mean are grouped by tree and by bin (µm), at most so many to a
-# buffer, and fed from a net of their own tree within reach (µm) whose arrival fits, with the
-# buffer's expected delay (ps), the cost of distance (ps per µm), and the rounds and tolerance
-# (ps) of the correction. A register whose setup slack would fall below the margin (ps) with the
+# buffer, and fed from a net of their own tree within reach (µm) of one of its pins whose
+# arrival fits, with the buffer's expected delay (ps), the cost of distance (ps per µm), and the
+# rounds and tolerance (ps) of the correction. A tap must gain at least the tolerance over the
+# group's leaves, or the group keeps them. A register whose setup slack would fall below the margin (ps) with the
 # earlier clock keeps its leaf. The resets' and clocks' own ports and scan_en are not inputs
 # for this: the resets have no hold check and scan_en is held by case analysis.
 # The lead: the hold check at the fast corner takes the capture clock late (derate 1.05 on
