@@ -405,8 +405,8 @@ The stage answers the flow's own hold reading. It does not reach the 349 endpoin
 sign-off reads under 0 ps on r82, which the flow reads at +1.1 ps and better; their cause lies
 in the clock tree stage (above).
 
-Input taps off the macro clock nets (r83, r84)
-----------------------------------------------
+Input taps off the macro clock nets (r83 to r85)
+------------------------------------------------
 
 The input tap step (clock tree stage) now takes its nets from the register trees alone: the
 walk below a tree's top stops at a net that reaches a macro pin, and one net feeds at most
@@ -424,7 +424,10 @@ stage prints before its taps (37 registers across a macro, port registers of clk
 - r84, commit 47435dc: a tap may join a net beside any of its pins, must bring its group at
   least the tolerance (6 ps) earlier than its leaves and no further than 45 ps ahead of the
   mean, keeps that window in its correction rounds, and gives its registers back to their
-  leaves if it ends outside it.
+  leaves if it ends outside it. Global route was stopped at its start for the SDC order below.
+- r85, commit ff953c3: the same tree stage, with every later stage reading the SDC after its
+  parasitics (below). Its clock tree stage printed the same figures as r84's, the repairs
+  included.
 
 =================================================  ==============  ==============  ==============
 Clock tree stage, placement parasitics             r79             r83             r84
@@ -433,7 +436,7 @@ Input tap buffers                                  166             164          
 Of them on a macro clock pin's net                 44 (in r82)     0               0
 Most taps on one net                               21 (in r82)     4               4
 Input capture registers on taps                    1,724           1,724           469
-Their arrival from the register mean               not printed     -96.3 to        -47.1 to
+Their arrival from the register mean               not recorded    -96.3 to        -47.1 to
                                                                    +74.6 ps        -5.1 ps
 Registers left on their leaves (no tap in window)  --              --              1,255
 Hold buffers                                       2,833           not read        3,079
@@ -441,8 +444,52 @@ Setup, hold at the end of the stage                +2.9, -4.7 ps   +0.1, -4.7 ps
 Stage time (8 threads)                             1,113 s         509 s           589 s
 =================================================  ==============  ==============  ==============
 
-r79's tap figures other than the count were not printed by its stage; the macro net and per-net
-counts are r82's (the same tree, read on its final database). Of r84's 116 taps first placed, 74
+r79's record holds no tap figure but the count; the macro net and per-net counts are r82's (the same tree, read on its final database). Of r84's 116 taps first placed, 74
 ended outside their window and gave their registers back. The 1,255 capture registers that keep
 their leaves take hold delay from the hold repairs instead (246 buffers more than r79 at this
 stage).
+
+The port delays' reference register
+-----------------------------------
+
+The SDC's port delays refer to the register clock pin nearest the mean clock arrival at every
+corner, which the sign-off helper picks when the SDC is read. The global route, extraction,
+threshold repair, post-route repair and hold ECO stages read the SDC before their parasitics,
+so they picked on bare pins. On r84's clock tree database, in a session with SS and FF, the
+bare-pin pick is ``u_agen.a1_base[10]`` at 394.3 ps (SS) and 233.5 ps (FF) against the
+placement-estimated means of 421.2 and 246.1 ps; with the estimate in place the pick is
+``u_replay.g_bank[0].mshr[63][2]`` at 421.3 and 246.4 ps. A reference 27 ps early at SS makes
+every port path's data 27 ps early in the flow, and on r82 the flow's reference at FF stood
+19.5 ps later than sign-off's, so the port hold paths that sign-off read at -18.3 ps read
++1.1 ps in the flow. From ff953c3 each stage reads the SDC with its parasitics in place and the
+extraction again after it (the SDC's set_load is timed wrongly until then). The clock tree
+stage's second read already came after the tree builder's estimate: at 24cde35 and ff953c3 it
+printed the same figures as at 47435dc.
+
+Global route of r85
+-------------------
+
+=================================================  ==============  ==============
+Global route, route parasitics                     r80             r85
+=================================================  ==============  ==============
+Cells over capacity                                0               0
+Hold endpoints missing before the last hold        403             431
+repair (on the second route's parasitics)
+Hold instances in the database (``hold*``)         6,469           8,611
+Setup WNS at SS, TNS                               +7.0 ps, 0      -28.3 ps,
+                                                                   -0.65 ns
+Setup endpoints missing                            0               103, all in the
+                                                                   age-matrix select
+Hold WNS at SS (scan enable free)                  -8.7 ps         -0.4 ps
+Design area                                        15,227 um2      15,364 um2
+Stage time (14 threads)                            about 7,000 s   3,719 s
+=================================================  ==============  ==============
+
+The worst path, ``u_replay.g_bank[1].ready[31]`` into ``g_select[50].older_than[21]``, is
+r76's class. Its launch register sits on the ungated tree at 491.3 ps and its capture on the
+bank's age-matrix gate tree at 428.6 ps, and the two trees part at the clock port, so the
+path takes no reconvergence credit. The stage's report of the gated groups puts bank 1's
+age-matrix registers at -52.4 to +15.7 ps from their target (bank 0: -38.2 to +26.5 ps), the
+same spread inside the gate's own subtree that r10's record names. The clock tree stage's
+changes of this record do not touch either tree. The 2,142 more hold instances than r80's
+have not been broken down by class.

@@ -81,3 +81,6 @@ r79,ca37c9e,global route of r79's clock tree database: last hold repair fell bac
 r80,7363dca,global route of r79's clock tree database with the last hold repair on route parasitics up to 2000 missing endpoints (403); no detailed route yet,4,0.0070,0,-0.0087,0,,15227,,clock_tree.rst
 r81,8a8c262,detailed route of r80's global route: stopped at 28 iterations with 2 M3 spacing violations against VDD; routed extraction,4,-0.1017,-5.757,-0.0138,,2,15227,,clock_tree.rst
 r82,8a8c262,threshold repair of r81 (15 swaps for setup and slew and 359 for hold) and final views; signoff run --only clocks slack electrical (no record): hold -18.3 ps at FF on 349 endpoints (input taps on a macro clock pin),4,-0.1017,-5.563,-0.0183,,2,15227,,clock_tree.rst
+r83,8df21f3,flow from an empty build folder to the clock tree stage with input taps off the macro clock nets and at most 4 on a net: 1724 capture registers at -96.3 to +74.6 ps from the mean; global route stopped at its start,4,0.0001,0,-0.0047,,,,,clock_tree.rst
+r84,47435dc,clock tree stage on r83's scan database with each input tap held to a window (earlier than its leaves and at most 45 ps ahead of the mean): 42 taps and 469 registers at -47.1 to -5.1 ps; global route stopped at its start,4,0.0001,0,-0.0047,,,14613,,clock_tree.rst
+r85,ff953c3,clock tree stage as r84 and global route with the SDC read after the parasitics: no overflow; 103 age-matrix endpoints miss,4,-0.0283,-0.647,-0.0004,0,,15364,,clock_tree.rst
