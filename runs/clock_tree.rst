@@ -493,3 +493,39 @@ age-matrix registers at -52.4 to +15.7 ps from their target (bank 0: -38.2 to +2
 same spread inside the gate's own subtree that r10's record names. The clock tree stage's
 changes of this record do not touch either tree. The 2,142 more hold instances than r80's
 have not been broken down by class.
+
+Detailed route and threshold repair of r85
+------------------------------------------
+
+``make flow`` carried r85 on from its global route at ff953c3, 14 threads for routing: the
+detailed route took 7,744 s (peak 35.0 GB) and stopped at its cap of 28 iterations with **1
+violation**, M3 spacing between VSS and ``net7568`` at (186.1, 117.7) um. The threshold
+repair (790 s) swapped 15 cells for slew and 1 for hold; its setup repair found no swap. The
+flow's extraction reads:
+
+=================================================  ==============  ==============  ==============
+Flow's extraction                                  r74 routed      r81 routed      r85 final
+=================================================  ==============  ==============  ==============
+Setup WNS at SS                                    -87.9 ps        -101.7 ps       -97.9 ps
+Setup endpoints, TNS                               358, -8.36 ns   236, -5.76 ns   977, -37.04 ns
+Of them in the age-matrix select                   not recorded    not recorded    813
+Hold WNS at FF (scan enable free)                  -1.1 ps         -13.8 ps        -11.6 ps
+Hold endpoints                                     1               32              1
+Slew violations                                    97              78              262
+Route violations                                   0               2               1
+=================================================  ==============  ==============  ==============
+
+The r74 and r81 columns are before their threshold repairs; r85's before it read the same
+setup and hold and 314 slew lines.
+
+Both misses lie in replay bank 1's age matrix. The worst setup path, ``ready[31]`` into
+``g_select[61].older_than[20]``, launches at 446.5 ps on the ungated tree and captures at
+382.3 ps on the bank's age-matrix gate tree, with no reconvergence credit, so 64.2 ps of
+skew works against it. The one hold miss is a scan shift pair inside that gate tree,
+``g_select[16].older_than[9]`` into ``g_select[55].older_than[41]``, whose clocks reach the
+two registers at 227.8 and 316.8 ps at FF. The clock tree stage printed the bank's gated
+registers at -52.4 to +15.7 ps about the gate's target on placement parasitics; that spread,
+not the input taps or the SDC's reference, is what these paths read. The gate tree's balance
+has not been changed.
+
+``runs/layout_r85.png`` is r85's final database drawn by ``make routed-picture``.

@@ -84,3 +84,5 @@ r82,8a8c262,threshold repair of r81 (15 swaps for setup and slew and 359 for hol
 r83,8df21f3,flow from an empty build folder to the clock tree stage with input taps off the macro clock nets and at most 4 on a net: 1724 capture registers at -96.3 to +74.6 ps from the mean; global route stopped at its start,4,0.0001,0,-0.0047,,,,,clock_tree.rst
 r84,47435dc,clock tree stage on r83's scan database with each input tap held to a window (earlier than its leaves and at most 45 ps ahead of the mean): 42 taps and 469 registers at -47.1 to -5.1 ps; global route stopped at its start,4,0.0001,0,-0.0047,,,14613,,clock_tree.rst
 r85,ff953c3,clock tree stage as r84 and global route with the SDC read after the parasitics: no overflow; 103 age-matrix endpoints miss,4,-0.0283,-0.647,-0.0004,0,,15364,,clock_tree.rst
+r85,ff953c3,detailed route of r85's global route: stopped at 28 iterations with 1 M3 spacing violation (VSS); routed extraction,4,-0.0979,-37.487,-0.0116,,1,15364,,clock_tree.rst
+r85,ff953c3,threshold repair (15 swaps for slew and 1 for hold) and final views; flow extraction,4,-0.0979,-37.040,-0.0116,,1,15364,,clock_tree.rst

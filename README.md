@@ -52,23 +52,28 @@ each replay bank's logic together (runs/closure_pass.rst).
 The kit-update ECO (`make eco`) starts from the frozen design's final database, so it takes the
 fix with the rebuild. It was not run on r74's database.
 
-The flow at the current commit has been routed (r81) but not signed off. The clock tree stage
-keeps each register on a leaf on its own side of the macros (ca37c9e, for r76's clock slew), and
-global route repairs hold on route parasitics up to 2,000 missing endpoints (r80). The detailed
-route r81 stopped at its cap of 28 iterations with 2 M3 spacing violations against VDD, and
-after the threshold repair (r82) a partial sign-off run (`--only clocks,slack,electrical`, no
-record) read setup -101.7 ps on 233 endpoints, 36 slew pins over at SS and **hold -18.3 ps at
-FF on 349 endpoints**, all worse than r76 but slew; its clocks check had not ended, so the
-clock slew of the new tree is not yet known. The hold misses are input-port paths whose
-capture registers hang on input taps fed from one macro clock pin's buffer, and the setup
-figure is a wakeup-loop path launched from such a tap (runs/clock_tree.rst, "Detailed route
-of r80"). The figures below stay r76's and r78's until that is mended and built again.
+The flow at the current commit has been built from an empty build folder and routed (r83 to
+r85, runs/clock_tree.rst) but not signed off. Its clock tree stage takes input taps from the
+register trees alone, at most 4 on a net, each held to a window (47435dc), and every stage
+after the tree reads the SDC with its parasitics in place, as sign-off does, so that the port
+delays refer to the same register (ff953c3). The detailed route of r85 stopped at its cap of
+28 iterations with **1 M3 spacing violation** (VSS against a signal net at x 186.1 um), and
+after the threshold repair the flow's extraction reads setup **-97.9 ps on 977 endpoints**
+(813 of them in the age-matrix select, TNS -37.0 ns), hold **-11.6 ps at FF on 1 endpoint**
+(a scan shift pair inside replay bank 1's age matrix) and 262 slew lines, all worse than r74's
+flow figures. In both misses the age-matrix registers of replay bank 1 clock far apart: the
+worst setup path launches at 446.5 ps on the ungated tree and captures at 382.3 ps on the
+bank's gate tree, and the hold pair lies 89 ps apart at FF inside the gate tree, where the
+clock tree stage reads a spread of -52.4 to +15.7 ps about the gate's target. That spread is
+the next change to the stage. A partial sign-off run on this database had not ended when this
+was written; the figures below stay r76's and r78's until a full `--record` run.
 
-Whole flow of r74 on this machine, 8 threads for the stages and 14 for routing: synthesis
-135 s, floorplan 13 s, grid 73 s, placement 1,124 s, scan 31 s, clock tree 1,003 s, global
-route 4,642 s, detailed route 11,028 s (peak 34.0 GB), routed extraction 274 s, threshold
-repair 1,810 s, final 29 s, GDS 25 s, final extraction 408 s; sign-off (r76) 76
-minutes at 8 parallel checks. The same flow ran in about half the time on the machine of r70.
+Whole flow of r83 and r85 on this machine, 8 threads for the stages and 14 for routing:
+synthesis 86 s, floorplan 9 s, grid 45 s, placement 575 s, scan 14 s (r83), clock tree 619 s,
+global route 3,720 s, detailed route 7,744 s (peak 35.0 GB), routed extraction 233 s, threshold
+repair 790 s, final 15 s, GDS 19 s, final extraction 257 s (r85). r74 took 11,028 s to route in detail
+and 4,642 s to route globally on the machine it ran on; sign-off (r76) took 76 minutes at 8
+parallel checks there.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -180,10 +185,11 @@ Open:
   62.8 ps on 2 `u_merge.xbar_data` clock pins (r72) and 81.3 ps on 6 (r58). The r76 leaf was
   read: its buffer stood left of the bank's macro pair and the two registers right of it, so
   the routed wire ran 25 µm round the macros on M2 and M3 (runs/clock_tree.rst). The clock tree
-  stage now keeps each register on a leaf on its own side of the macros (ca37c9e). Its build
-  (r79 to r82) is routed, but with 2 route violations, setup at -101.7 ps and hold at -18.3 ps
-  in a partial sign-off run, because the stage's input taps took a macro clock pin's net for 21
-  input capture registers. The input taps' choice of net is the next change to the stage.
+  stage now keeps each register on a leaf on its own side of the macros (ca37c9e), and its
+  input taps no longer take a macro clock pin's net (r82 had 21 input capture registers on
+  one). The rebuild r85 is routed with 1 route violation and, on the flow's extraction, setup
+  at -97.9 ps and hold at -11.6 ps at FF, both in replay bank 1's age matrix; its clock slew at
+  TT has not been read by the sign-off clocks check.
 - Two rows of signoff/pending (hold at FF and the M3 spacing violations) no longer fail in r72
   and are removed after it; only a partial run (r73: slack, routing, clocks, electrical) has
   been made with the new pending file, and no full `--record` run.
