@@ -500,8 +500,9 @@ Detailed route and threshold repair of r85
 ``make flow`` carried r85 on from its global route at ff953c3, 14 threads for routing: the
 detailed route took 7,744 s (peak 35.0 GB) and stopped at its cap of 28 iterations with **1
 violation**, M3 spacing between VSS and ``net7568`` at (186.1, 117.7) um. The threshold
-repair (790 s) swapped 15 cells for slew and 1 for hold; its setup repair found no swap. The
-flow's extraction reads:
+repair (790 s) found no cell to swap to SLVT on the 1,385 endpoints under its setup margin,
+swapped 15 drivers to SLVT for slew, and one buffer or inverter to a slower flavour for hold,
+which left the FF figure where it was. The flow's extraction reads:
 
 =================================================  ==============  ==============  ==============
 Flow's extraction                                  r74 routed      r81 routed      r85 final
