@@ -530,3 +530,23 @@ not the input taps or the SDC's reference, is what these paths read. The gate tr
 has not been changed.
 
 ``runs/layout_r85.png`` is r85's final database drawn by ``make routed-picture``.
+
+Partial sign-off run on r85
+---------------------------
+
+``signoff run signoff/vlu.toml --only clocks,slack,electrical -j 3`` on r85's final database at
+commit f6b9ab9 (no record; sign-off's files are the same at 31e3c78):
+
+- clocks: 14 of 16 items pass, 2,061 s. Clock slew at TT **62.7 ps** on 4 of 14,044 clock pins,
+  worst ``u_dispatch.entry_index[842]`` (r76: 77.1 ps on 2 age-matrix pins of replay bank 1;
+  r72: 62.8 ps). The port-register items pass.
+- slack: setup at SS -97.9 ps, 977 endpoints, TNS -37.05 ns (r76: -87.9 ps, 336); hold at FF
+  -11.6 ps on 1 endpoint in func and shift, the age-matrix scan pair above (r82: -18.3 ps on
+  349 port endpoints); hold at TT passes. Sign-off's figures equal the flow's to 0.1 ps.
+- electrical: slew 242 pins over 320 ps at SS, up to 416.3 ps, 225 at TT and 244 at FF (r76: 70
+  at SS).
+
+The dispatch leaf at 62.7 ps has not been read. Setup and slew are worse than r76's, so the
+build does not meet the rule that no pending figure ends worse than r76's; the age-matrix gate
+tree's spread is the cause read so far for setup and hold, and the slew pins have not been
+broken down.

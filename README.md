@@ -65,8 +65,10 @@ flow figures. In both misses the age-matrix registers of replay bank 1 clock far
 worst setup path launches at 446.5 ps on the ungated tree and captures at 382.3 ps on the
 bank's gate tree, and the hold pair lies 89 ps apart at FF inside the gate tree, where the
 clock tree stage reads a spread of -52.4 to +15.7 ps about the gate's target. That spread is
-the next change to the stage. A partial sign-off run on this database had not ended when this
-was written; the figures below stay r76's and r78's until a full `--record` run.
+the next change to the stage. A partial sign-off run on this database (`--only
+clocks,slack,electrical`, no record) read the same setup and hold, **clock slew at TT 62.7 ps**
+on 4 dispatch pins (r76: 77.1 ps), the port-register items passing, and 242 slew pins over at
+SS (r76: 70). The figures below stay r76's and r78's until a full `--record` run.
 
 Whole flow of r83 and r85 on this machine, 8 threads for the stages and 14 for routing:
 synthesis 86 s, floorplan 9 s, grid 45 s, placement 575 s, scan 14 s (r83), clock tree 619 s,
@@ -188,8 +190,9 @@ Open:
   stage now keeps each register on a leaf on its own side of the macros (ca37c9e), and its
   input taps no longer take a macro clock pin's net (r82 had 21 input capture registers on
   one). The rebuild r85 is routed with 1 route violation and, on the flow's extraction, setup
-  at -97.9 ps and hold at -11.6 ps at FF, both in replay bank 1's age matrix; its clock slew at
-  TT has not been read by the sign-off clocks check.
+  at -97.9 ps and hold at -11.6 ps at FF, both in replay bank 1's age matrix; a partial sign-off
+  run read its clock slew at TT at 62.7 ps on 4 `u_dispatch.entry_index` pins, a leaf not yet
+  read.
 - Two rows of signoff/pending (hold at FF and the M3 spacing violations) no longer fail in r72
   and are removed after it; only a partial run (r73: slack, routing, clocks, electrical) has
   been made with the new pending file, and no full `--record` run.
