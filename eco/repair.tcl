@@ -276,7 +276,7 @@ if {$unguided} {
     error "$unguided nets to route have no global route"
 }
 
-filler_placement $filler_cells
+filler_placement $routed_filler_cells
 global_connect
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Keep the repaired database before routing, for a restart of the route alone

@@ -259,7 +259,7 @@ source flow/worker_edges.tcl
 global_route -end_incremental -congestion_report_file $reports/8_hold_congestion.rpt
 report_step "incremental global route"
 
-filler_placement $hold_eco_filler_cells
+filler_placement $routed_filler_cells
 global_connect
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_thread_count $route_threads

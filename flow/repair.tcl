@@ -193,7 +193,7 @@ puts "Cells new, resized or moved: $touched"
 global_route -end_incremental -congestion_report_file $reports/8_repair_congestion.rpt
 report_step "incremental global route"
 
-filler_placement $filler_cells
+filler_placement $routed_filler_cells
 global_connect
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Keep the repaired database before routing, for a restart of the route alone

@@ -7,9 +7,3 @@ set hold_eco_max_buffers 4
 # Setup slack (ps) over the routed margin that an endpoint must keep before it takes buffers,
 # for their delay at SS
 set hold_eco_setup_reserve 40.0
-# Filler of all three flavours: the threshold repair and these buffers put RVT cells in the
-# rows, and the filler placer wants filler of each implant that it finds there (DPL-0050)
-set hold_eco_filler_cells $filler_cells
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend hold_eco_filler_cells ${cell}_ASAP7_75t_R
-}

@@ -81,13 +81,20 @@ set last_hold_endpoint_limit 2000
 # Detailed routing
 set droute_end_iteration 64
 
-# Filler of both flavours, decaps first and the smallest last. Each flavour's implant needs
-# filler of its own kind.
+# Filler, decaps first and the smallest last. Each flavour's implant needs filler of its own
+# kind: the filler placer stops (DPL-0050) on a flavour in the rows that it has no filler for.
+# Up to the detailed route the rows hold the two flavours of synthesis. The stages after it
+# (post-route repair, threshold repair, hold ECO, kit-update ECO) can put RVT cells in the rows,
+# so their filler lists take all three flavours.
 set filler_cells {}
 foreach vt {L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend filler_cells ${cell}_ASAP7_75t_$vt
     }
+}
+set routed_filler_cells $filler_cells
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend routed_filler_cells ${cell}_ASAP7_75t_R
 }
 
 # Post-route repair on the extracted route. It shares the machine with sign-off runs, so it
