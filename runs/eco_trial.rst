@@ -229,3 +229,57 @@ resized, against r35's 4,232 cells on r20 (whose repair paid most of its cells f
 margin). Times: extraction of the frozen database 218 s (3.7 GB), swap 11 s, repair to the
 placed database 1,488 s (7.6 GB). The detailed route of the 17,607 nets was not run, because
 the main design's route needed the memory.
+
+Filler of every flavour in the repair, and a build from an empty folder (r89)
+-----------------------------------------------------------------------------
+
+A ``make signoff`` from an empty build folder at commit 4e6dda3 stopped in the ECO's repair
+stage with ``[ERROR DPL-0050] No fillers found for RVTN`` at its filler placement
+(eco/repair.tcl). The frozen final database comes from the hold ECO, and it holds RVT cells:
+the threshold repair's hold swaps and the hold ECO's ``BUFx2_ASAP7_75t_R``. The repair placed
+the detailed route's filler list, which has LVT and SLVT filler only, and the filler placer
+stops on a flavour in the rows that it has no filler for. With no ECO database, the ECO's
+sign-off found no figure to read, and ``make check-vt`` on the ECO's database failed for a
+missing file.
+
+A probe (a script outside the repository, not committed) read r89's placed database, swapped
+200 ``INVx2`` and ``BUFx2`` cells from LVT to RVT, and placed filler twice:
+
+.. code-block:: text
+
+   Swapped to RVT: 200
+   [ERROR DPL-0050] No fillers found for RVTN.
+   Two-flavour list: rc=1 DPL-0050
+   [INFO DPL-0001] Placed 83495 filler instances.
+   Three-flavour list: rc=0
+   RVT filler placed: 181
+
+Commit 137f364 defines ``routed_filler_cells`` (LVT, SLVT and RVT) in flow/settings/route.tcl;
+the post-route repair, the hold ECO and the kit-update ECO's repair place it, and the detailed
+route keeps the two-flavour list, since every RVT cell is barred up to it.
+
+Run r89 is ``make flow`` at 137f364 from an empty build folder on this machine (8 threads for
+the stages, 14 for routing):
+
+==============================  ========  ===========================================
+Stage                           Time (s)  Result
+==============================  ========  ===========================================
+Synthesis                       85
+Floorplan, grid                 8, 57
+Placement                       646
+Scan                            14
+Clock tree                      539       3,272 hold buffers, as r86
+Global route                    4,027     setup +22.8 ps, hold -20.2 ps, as r86
+Detailed route                  7,179     1 M3 spacing violation (net against VSS) after 28
+                                          iterations (r86: none after 20); peak 34.6 GB
+Routed extraction               186       setup -75.0 ps, 246 endpoints, TNS -6.27 ns;
+                                          hold -30.3 ps (r86: -64.8 ps, -30.2 ps)
+Threshold repair                1,697     7 swaps for slew, 158 for hold; setup -75.0 ps
+                                          on 245 endpoints, hold -25.7 ps at FF, 52 slew
+                                          violations
+==============================  ========  ===========================================
+
+Up to the global route r89 repeats r86 figure for figure. The detailed route differs from
+r86's, at the same thread count, and its setup reads 10.2 ps worse. The hold ECO, which places
+the three-flavour filler list, placed 76,187 filler instances and added 41 buffers; its route
+of the changed nets and the one net in violation was running when this was written.
