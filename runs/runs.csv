@@ -93,3 +93,6 @@ r86,f7d1ac8,threshold repair (7 swaps for slew and 168 for hold) and final views
 r86,f7d1ac8,hold ECO (make hold) of r86's threshold repair: 33 delay buffers on 28 endpoints and 54 changed nets routed with no violation; final views from it; flow extraction,4,-0.0644,-6.321,0.0061,,0,15303,,clock_tree.rst
 r87,f7d1ac8,signoff run --record on r86's final database (hold ECO) with r76's pending file: SIGNOFF FAIL (25 passed; failed: clocks; open: slack electrical): the clock slew row no longer matched a miss,4,-0.0644,-6.321,0.0073,,0,15303,,clock_tree.rst
 r88,0ada108,signoff run --record on r86's final database with the pending file brought up to date: SIGNOFF OPEN (26 passed; open: slack electrical),4,-0.0644,-6.321,0.0073,,0,15303,,clock_tree.rst
+r89,137f364,make flow from an empty build folder through the global route: clock tree 3272 hold buffers; global route no overflow (figures as r86),4,0.0228,0,-0.0202,0,,,,eco_trial.rst
+r89,137f364,detailed route of r89's global route: 1 M3 spacing violation (VSS) after 28 iterations; routed extraction,4,-0.0750,-6.270,-0.0303,,1,,,eco_trial.rst
+r89,137f364,threshold repair of r89 (7 swaps for slew and 158 for hold); flow extraction,4,-0.0750,-6.259,-0.0257,,1,,,eco_trial.rst
