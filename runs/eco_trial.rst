@@ -281,5 +281,33 @@ Threshold repair                1,697     7 swaps for slew, 158 for hold; setup 
 
 Up to the global route r89 repeats r86 figure for figure. The detailed route differs from
 r86's, at the same thread count, and its setup reads 10.2 ps worse. The hold ECO, which places
-the three-flavour filler list, placed 76,187 filler instances and added 41 buffers; its route
-of the changed nets and the one net in violation was running when this was written.
+the three-flavour filler list, added 41 delay buffers on 36 endpoints, placed 76,187 filler
+instances and routed the changed nets and the one net in violation to **no violation** after 21
+iterations (3,825 s, peak 43.0 GB). The final views (10 s), GDS (13 s) and final extraction
+(193 s) followed: setup -74.6 ps, TNS -6.30 ns, hold +7.0 ps at FF on the flow's extraction.
+
+Kit-update ECO of r89's final database (r91)
+--------------------------------------------
+
+``make kit-update eco`` at 555054b on r89's final database: the kit update banned 168 cells
+(signal wire factor 1.070649, clock 1.087926) and its check passed. At the updated rules the
+frozen database reads setup -111.3 ps, TNS -21.7 ns, on 564 endpoints, hold +5.8 ps and 105
+slew violations. The swap replaced the 4,307 banned instances (4,187 ``OAI22x1`` LVT) and
+touched 8,614 cells. The repair's two rounds, on their own estimate:
+
+.. code-block:: text
+
+   Timing first: 49 setup and 0 hold endpoints, 26 slew and 0 capacitance violations
+     setup -19.7 ps, TNS -315.0 ps; hold +12.0 ps
+   Timing after: 1 setup and 0 hold endpoints, 26 slew and 0 capacitance violations
+     setup -2.0 ps, TNS -2.0 ps; hold +12.0 ps
+   Repair cells: 310 added, 0 removed, 378 resized, 0 moved
+   Nets made anew: 4617
+   Nets to route again: 17538
+   [INFO DPL-0001] Placed 75122 filler instances.
+   Finished write placed at 1145 s
+
+The filler placement that had stopped on DPL-0050 placed the three-flavour list, and the stage
+wrote its placed database. Times: frozen extraction 246 s (3.8 GB), swap 13 s, repair to the
+placed database 1,145 s. The detailed route of the 17,538 nets was running when this was
+written.

@@ -96,3 +96,5 @@ r88,0ada108,signoff run --record on r86's final database with the pending file b
 r89,137f364,make flow from an empty build folder through the global route: clock tree 3272 hold buffers; global route no overflow (figures as r86),4,0.0228,0,-0.0202,0,,,,eco_trial.rst
 r89,137f364,detailed route of r89's global route: 1 M3 spacing violation (VSS) after 28 iterations; routed extraction,4,-0.0750,-6.270,-0.0303,,1,,,eco_trial.rst
 r89,137f364,threshold repair of r89 (7 swaps for slew and 158 for hold); flow extraction,4,-0.0750,-6.259,-0.0257,,1,,,eco_trial.rst
+r89,137f364,hold ECO of r89's threshold repair: 41 delay buffers on 36 endpoints; changed nets and the 1 net in violation routed to no violation; final views; flow extraction,4,-0.0746,-6.302,0.0070,,0,,,eco_trial.rst
+r91,555054b,make kit-update eco on r89's final database: 4307 banned instances swapped; repair to -2.0 ps on its estimate (from -111.3 ps at the updated rules); filler of three flavours placed; detailed route of 17538 nets started,4,-0.0020,-0.002,0.0120,,,,,eco_trial.rst
