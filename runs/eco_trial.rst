@@ -286,6 +286,26 @@ instances and routed the changed nets and the one net in violation to **no viola
 iterations (3,825 s, peak 43.0 GB). The final views (10 s), GDS (13 s) and final extraction
 (193 s) followed: setup -74.6 ps, TNS -6.30 ns, hold +7.0 ps at FF on the flow's extraction.
 
+Sign-off of r89's final database (r90)
+--------------------------------------
+
+``signoff run signoff/vlu.toml -j 6 --record`` at 555054b (the flow's files as at 137f364) on
+r89's final database, beside the kit-update ECO: **SIGNOFF OPEN**, 26 checks pass, in about
+32 minutes; open: slack and electrical, each under its row of signoff/pending, whose figures
+now come from this run.
+
+- Setup at SS -74.6 ps (``u_probe.read_pointer[2]`` into
+  ``u_replay.g_bank[0].in_flight[10]``), 244 of 29,502 endpoints, -6.302 ns in all.
+- Hold +7.6 ps at FF, +15.7 ps at TT; clock slew at TT 50.4 ps, 0 of 14,044 pins over 60 ps;
+  port registers of clk within 59.3 ps of the mean at SS (62.5 ps allowed).
+- Slew: 53 pins over 320 ps at SS, up to 374.0 ps at ``_072954_/A2``, 10 at TT, 21 at FF.
+- Crossings 9 of 9; static IR drop 0.86% (VDD) and 0.94% (VSS); power 103.6 mW; DRC deck,
+  LVS, routing and the GDS comparison pass.
+
+The project's own checks of ``make signoff`` on the same database pass: ``make
+check-floorplan``, ``scripts/scan_shift_sim`` on the final database (every chain, 0 wrong
+bits), ``make check-reset-x`` and ``make check-vt`` (SLVT 5.77%).
+
 Kit-update ECO of r89's final database (r91)
 --------------------------------------------
 

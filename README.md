@@ -22,53 +22,58 @@ netlist, so the boundaries between units are approximate.
 
 ## Status
 
-The design is **not signed off**. The latest build is run r86 (runs/clock_tree.rst): the flow
-at commit f7d1ac8 from r83's scan database (r83 built synthesis to scan from an empty build
-folder at 8df21f3, and no stage up to scan has changed since). Its clock tree stage hangs the
-clock gates of 500 registers and more (the replay age matrices and the dispatch entries) on the
-ungated register tree, so that their paths share a clock path with the ungated registers, sets
-the replay age matrices 40 ps behind the register mean (the paths out of them had over 300 ps
-of setup slack), and moves the buffers that feed far leaf buffers to them; the global route's
-repairs take a fanout limit of 128. The detailed route ended with **no violation** after 20
-iterations; the threshold repair (`make vt`) and the hold ECO (`make hold`, 33 delay buffers on
-28 endpoints, its 54 changed nets routed with no violation) followed, and the final views come
-from the hold ECO.
+The design is **not signed off**. The latest build is run r89 (runs/eco_trial.rst): `make flow`
+at commit 137f364 from an empty build folder. Its clock tree stage hangs the clock gates of
+500 registers and more (the replay age matrices and the dispatch entries) on the ungated
+register tree, so that their paths share a clock path with the ungated registers, sets the
+replay age matrices 40 ps behind the register mean, and moves the buffers that feed far leaf
+buffers to them; the global route's repairs take a fanout limit of 128. The detailed route
+ended with one M3 spacing violation after its 28 iterations; the threshold repair (`make vt`)
+and the hold ECO (`make hold`, 41 delay buffers on 36 endpoints, its changed nets and the net
+in violation routed to **no violation**) followed, and the final views come from the hold ECO.
 
-Run r88 judged that final database with a full `signoff run --record` at commit 0ada108:
-**SIGNOFF OPEN**, 26 checks pass. Setup misses by **64.4 ps** (292 endpoints, TNS -6.3 ns: the age-matrix select
-from `replay_valid` and the ready registers, the replay wakeup loop and the probe read
-pointer) and slew by **55 pins at SS** (up to 385.2 ps), each under its row of
-signoff/pending. Hold is met (+7.3 ps at FF), clock slew at TT is met (51.1 ps against 60 ps),
-the port registers lie within 59.4 ps of the mean at SS (62.5 ps allowed), crossings pass 9 of
-9, and static IR drop is 0.94% at worst. Run r87, the same run before the pending file was
-brought up to date, failed only because the clock-slew row that r76 had needed no longer
-matched a miss. The project's own checks pass on the same database: scan shift through every
-chain, SLVT share 5.77%, floorplan, and the reset in four states on the RTL. runs/signoff.csv
-holds r88's figures.
+Run r90 judged that final database with a full `signoff run --record` at commit 555054b (the flow's files as at 137f364):
+**SIGNOFF OPEN**, 26 checks pass. Setup misses by **74.6 ps** (244 endpoints, TNS -6.3 ns;
+worst path from the probe read pointer into replay bank 0's in-flight flops) and slew by
+**53 pins at SS** (up to 374.0 ps), each under its row of signoff/pending. Hold is met
+(+7.6 ps at FF), clock slew at TT is met (50.4 ps against 60 ps), the port registers lie
+within 59.3 ps of the mean at SS (62.5 ps allowed), crossings pass 9 of 9, and static IR drop
+is 0.94% at worst. The project's own checks pass on the same database: scan shift through
+every chain, SLVT share 5.77%, floorplan, and the reset in four states on the RTL.
+runs/signoff.csv holds r90's figures.
 
-Setup is the one structural miss. The worst paths run from the replay bank's valid and ready
-flops into the age-matrix select and from the fill compare into the replay entry, ready and
-in-flight flops, and most of their cells are SLVT already, so the threshold repair found no LVT
-cell to swap on the 441 endpoints under its margin. The post-route repair with buffers and
+The build before, r86 (the same stages from r83's scan database at commit f7d1ac8, sign-off
+run r88 at 0ada108), repeated r89 figure for figure up to its global route; its detailed route
+ended with no violation after 20 iterations, and it read setup -64.4 ps on 292 endpoints and
+55 slew pins at SS (runs/clock_tree.rst).
+
+Setup is the one structural miss. On r86's database the worst paths ran from the replay bank's
+valid and ready flops into the age-matrix select and from the fill compare into the replay
+entry, ready and in-flight flops, and most of their cells are SLVT already, so the threshold
+repair found no LVT cell to swap on them. The post-route repair with buffers and
 resizing (`make repair`) estimated +20 ps on r55's and r60's routed parasitics, but its route
 over the existing one did not converge (r59, r63). Closing the loop needs its RTL restructure
 or a placement that keeps each replay bank's logic together (runs/closure_pass.rst).
 
-The kit-update ECO (`make eco`) starts from the frozen design's final database. It was started
-on r86's database and ran to its first repair round (-25.5 ps on its own estimate, from
--110.9 ps at the updated rules); its route, final views and sign-off have not run
-(runs/clock_tree.rst).
+The kit-update ECO (`make eco`) starts from the frozen design's final database and places
+filler of all three flavours after its repair. On r89's database (run r91) the swap replaced
+the 4,307 banned instances, the repair took setup at the updated rules from -111.3 ps to
+-2.0 ps on its own estimate with 310 cells added and 378 resized, and it placed its filler
+and wrote its placed database; its detailed route of 17,538 nets, final views and sign-off
+(`signoff run signoff/vlu_eco.toml`) have not run to their end, so `make signoff` has not
+been seen to finish (runs/eco_trial.rst).
 
-The build before, r74 (commit 231c05a, sign-off runs r76 and r78 at
+The build before that, r74 (commit 231c05a, sign-off runs r76 and r78 at
 469453d and 8879e43), read setup -87.9 ps on 336 endpoints, 70 slew pins at SS, clock slew at
 TT 77.1 ps and hold +0.7 ps (runs/closure_pass.rst).
 
-Whole flow on this machine, 8 threads for the stages and 14 for routing: synthesis 86 s,
-floorplan 9 s, grid 45 s, placement 575 s, scan 14 s (r83), clock tree 512 s, global route
-3,006 s, detailed route 6,484 s (peak 33.7 GB), routed extraction 219 s, threshold repair
-1,713 s, final 18 s, GDS 14 s, final extraction 235 s (r86). r74 took 11,028 s to route in detail
-and 4,642 s to route globally on the machine it ran on; sign-off (r76) took 76 minutes at 8
-parallel checks there.
+Whole flow from an empty build folder on this machine, 8 threads for the stages and 14 for
+routing (r89): synthesis 85 s, floorplan 8 s, grid 57 s, placement 646 s, scan 14 s, clock
+tree 539 s, global route 4,027 s, detailed route 7,179 s (peak 34.6 GB), routed extraction
+186 s, threshold repair 1,697 s, hold ECO 3,825 s (peak 43.0 GB), final 10 s, GDS 13 s, final
+extraction 193 s: 5 hours 10 minutes. Sign-off of the final database (r90) took about 32
+minutes at 6 parallel checks beside the kit-update ECO. r86's global route took 25% less time, on the
+machine of its session.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -76,22 +81,22 @@ parallel checks there.
 | Cache latency at full rate | up to 7 cycles | one request a cycle at latency 7 | bench `+test=long_latency`, f01, c67aa01 |
 | Fill notice to replayed request | at most 5 cycles | 3 cycles, 4 with the park bypass | bench `+test=fill_same_cycle`, f01, c67aa01 |
 | Size at first synthesis | about 50,000 cells | 59,484 logic cells at LANES = 4 | r01, 8ff67a8 |
-| Setup at SS, routed | met | **-64.4 ps**, 292 endpoints | r88, 0ada108 (r86's final database) |
-| Hold at FF and TT, routed | met | +7.3 ps at FF, +15.6 ps at TT | r88, 0ada108 |
-| Slew | 320 ps | **55 pins over** at SS, up to 385.2 ps; 25 at TT, 27 at FF | r88, 0ada108 |
-| Clock slew at TT | at most 60 ps | 51.1 ps, 0 of 14,044 pins over | r88, 0ada108 |
-| Port registers about the mean arrival | 62.5 ps (5%) | 59.4 ps at SS (sign-off's port skew) | r88, 0ada108 |
-| Power on the workload | no limit | 103.6 mW | r88, 0ada108 |
-| Static IR drop | at most 2.5% per rail | 0.94% (6.55 mV), worst rail | r88, 0ada108 |
-| Detailed route | no violation | no violation, 0 antenna violations, and none after the hold ECO | r86, f7d1ac8 |
-| Die area (locked goal) | 24,350 to 24,360 um2 | 24,359.1 um2 | r88, 0ada108 |
-| SLVT share | at most 28% of cells | 5.77% (`make check-vt`) | r86's final database |
+| Setup at SS, routed | met | **-74.6 ps**, 244 endpoints | r90, 555054b (r89's final database) |
+| Hold at FF and TT, routed | met | +7.6 ps at FF, +15.7 ps at TT | r90, 555054b |
+| Slew | 320 ps | **53 pins over** at SS, up to 374.0 ps; 10 at TT, 21 at FF | r90, 555054b |
+| Clock slew at TT | at most 60 ps | 50.4 ps, 0 of 14,044 pins over | r90, 555054b |
+| Port registers about the mean arrival | 62.5 ps (5%) | 59.3 ps at SS (sign-off's port skew) | r90, 555054b |
+| Power on the workload | no limit | 103.6 mW | r90, 555054b |
+| Static IR drop | at most 2.5% per rail | 0.94% (6.55 mV), worst rail | r90, 555054b |
+| Detailed route | no violation | 1 M3 spacing violation after 28 iterations, none after the hold ECO's route; routing and DRC pass in sign-off | r89, 137f364; r90 |
+| Die area (locked goal) | 24,350 to 24,360 um2 | 24,359.1 um2 | r90, 555054b |
+| SLVT share | at most 28% of cells | 5.77% (`make check-vt`) | r89's final database |
 | No unknown control output after reset (Icarus) | none | none (`make check-reset-x`) | at 231c05a |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 23 and 108) | f05, 231c05a |
 | Coverage | 90% of lines and branches | 100% | f05, 231c05a |
 | Replay protocol (Murphi) | no error or deadlock | both models pass, both faulty variants fail | `make model`, df77783 |
 
-Passed in r88: lock, size, placement, structure, design, grid, macros, crossings, equiv,
+Passed in r90 (and r88): lock, size, placement, structure, design, grid, macros, crossings, equiv,
 coverage, bench, parasitics, corners, lvs, routing, rtl, power, gatesim, drc, ir, mutants,
 exceptions, constrained, sdc, clocks and goals. r78 (r74's route) passed the same but clocks,
 and r76 the same but clocks and crossings. Run r72 (r70's route, commit 53f5162, the RTL before the fix) read
@@ -164,21 +169,28 @@ macro's pin edge and kept the setup margin in the last hold repair at global rou
 
 Open:
 
-- Setup at SS: -64.4 ps on r86's final database (r88), 292 endpoints: the age-matrix select
-  (`replay_valid` and `ready` into `older_than`, -64.4 and -60.7 ps, 189 endpoints), the replay
-  wakeup loop (`fill_copy_mshr` into `replay_entry`, `in_flight`, the replay read address and
-  `ready`, -61.2 to -28.8 ps) and the probe read pointer into the replay bank's `in_flight`
-  and `mshr` flops (-53.6 and -46.6 ps). Global route had read +22.8 ps; the routed data paths
-  run about 50 ps longer than estimated on each replay bank's long fan-out wires (r85's worst
+- Setup at SS: -74.6 ps on r89's final database (r90), 244 endpoints, worst from the probe
+  read pointer into replay bank 0's `in_flight` flops; its path classes beyond the worst path
+  have not been read. On r86's database (r88: -64.4 ps, 292 endpoints) they were the
+  age-matrix select (`replay_valid` and `ready` into `older_than`, -64.4 and -60.7 ps, 189
+  endpoints), the replay wakeup loop (`fill_copy_mshr` into `replay_entry`, `in_flight`, the
+  replay read address and `ready`, -61.2 to -28.8 ps) and the probe read pointer into the
+  replay bank's `in_flight` and `mshr` flops (-53.6 and -46.6 ps). Global route had read
+  +22.8 ps in both builds; the routed data paths run about 50 ps longer than estimated on each
+  replay bank's long fan-out wires (r85's worst
   path: 1,162 ps at global route, 1,213 ps routed). The loops' cells are already SLVT, so
   threshold swaps cannot close them, and the post-route repair with buffers needs a route
   over the existing one that did not converge (r59, r63). The next steps are placement regions
   that hold each bank's compare, ready and select logic between its two macros, or the RTL
   restructure that the closure work allows (a version that defers the grant and the age update
   by a cycle placed at -517.8 ps and is not merged; runs/closure_pass.rst).
-- Slew: 55 pins over 320 ps at SS on r86's final database (r88), up to 385.2 ps, 25 at TT and
-  27 at FF; the threshold repair swapped every LVT driver of an over-limit net to SLVT, and the
+- Slew: 53 pins over 320 ps at SS on r89's final database (r90), up to 374.0 ps, 10 at TT and
+  21 at FF; the threshold repair swapped 7 LVT drivers of over-limit nets to SLVT, and the
   rest need buffers and so a new route.
+- The detailed route is not repeatable between builds: r89 and r86 ran the same stages at the
+  same thread count, matched up to the global route, and their detailed routes differed (one
+  violation left after 28 iterations against none after 20), which moved routed setup by
+  10.2 ps. The cause has not been read.
 - r86's clock tree stage left its register mean 26 ps later than r85's (463.9 against
   437.8 ps); the large gates' wires on the register tree's upper nets are the likely cause, not
   separated from the stage's other steps. Its global route read hold -20.2 ps at FF on a scan
@@ -204,8 +216,9 @@ Open:
   above); its routed result is not known.
 - Sign-off adds the specification's 1.5 mW to each macro's own Liberty power, which makes 72 of
   the block's 102 mW.
-- The kit-update ECO (`vlu_eco`) has not been routed, on r86's database only its first repair
-  round has run, and release 1.0 is not made. Its
+- The kit-update ECO (`vlu_eco`) has not been routed, its sign-off has not run, and `make
+  signoff` has not been seen to finish; on r89's database (r91) it ran to its placed
+  database, and release 1.0 is not made. Earlier its
   stages ran on r53's final database to the repaired placement (r56, runs/eco_trial.rst): at
   the new capacitance the design read -188.7 ps, and the repair on the routed parasitics
   brought it to -8.6 ps on its own estimate with 262 cells added and 420 resized, leaving
