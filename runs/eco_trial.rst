@@ -329,5 +329,10 @@ touched 8,614 cells. The repair's two rounds, on their own estimate:
 
 The filler placement that had stopped on DPL-0050 placed the three-flavour list, and the stage
 wrote its placed database. Times: frozen extraction 246 s (3.8 GB), swap 13 s, repair to the
-placed database 1,145 s. The detailed route of the 17,538 nets was running when this was
-written.
+placed database 1,145 s. The detailed route of the 17,538 nets had 69,222 violations after its
+first iteration, which took 25 minutes at 14 threads and 37.6 GB at its peak (the frozen
+design's whole route: 55,716 after 18 minutes), so the ECO's route is about as long as a
+whole detailed route. It was cut off in its second iteration, so the ECO's routed database,
+final views, GDS and sign-off (``signoff run signoff/vlu_eco.toml``), ``make check-banned``,
+``make check-macros`` and ``make check-vt`` on the ECO have not run on this build, and ``make
+signoff`` has not been seen to finish.

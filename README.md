@@ -59,9 +59,10 @@ The kit-update ECO (`make eco`) starts from the frozen design's final database a
 filler of all three flavours after its repair. On r89's database (run r91) the swap replaced
 the 4,307 banned instances, the repair took setup at the updated rules from -111.3 ps to
 -2.0 ps on its own estimate with 310 cells added and 378 resized, and it placed its filler
-and wrote its placed database; its detailed route of 17,538 nets, final views and sign-off
-(`signoff run signoff/vlu_eco.toml`) have not run to their end, so `make signoff` has not
-been seen to finish (runs/eco_trial.rst).
+and wrote its placed database. Its detailed route of 17,538 nets left 69,222 violations after
+its first iteration (25 minutes), about as much work as a whole detailed route, and was cut
+off in its second; the ECO's final views and sign-off (`signoff run signoff/vlu_eco.toml`)
+have not run, so `make signoff` has not been seen to finish (runs/eco_trial.rst).
 
 The build before that, r74 (commit 231c05a, sign-off runs r76 and r78 at
 469453d and 8879e43), read setup -87.9 ps on 336 endpoints, 70 slew pins at SS, clock slew at
