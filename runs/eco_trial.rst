@@ -336,3 +336,36 @@ whole detailed route. It was cut off in its second iteration, so the ECO's route
 final views, GDS and sign-off (``signoff run signoff/vlu_eco.toml``), ``make check-banned``,
 ``make check-macros`` and ``make check-vt`` on the ECO have not run on this build, and ``make
 signoff`` has not been seen to finish.
+
+Kit-update ECO of r89's final database, again (r92)
+----------------------------------------------------
+
+``make kit-update eco`` at 89af45e on r89's final database, in a session of its own: it repeated
+r91 figure for figure up to the detailed route's first iteration (kit update and check, 4,307
+swaps, the repair's two rounds to -2.0 ps with 310 cells added and 378 resized, 17,538 nets to
+route, 75,122 filler instances, 69,222 violations after the first iteration). Times: frozen
+extraction 220 s, swap 11 s, repair to the placed database 1,104 s. The detailed route at 14
+threads, with its limit of 64 iterations (flow/settings/route.tcl), by iteration:
+
+.. code-block:: text
+
+   iteration   violations after   time
+   0           69,222             26 min 44 s
+   1           15,812             24 min 38 s
+   2           12,158             17 min  8 s
+   3            4,136             14 min 51 s
+   4 to 10      2,438 to 252      27 min in all
+   11 to 17       211 to 66       62 min in all
+   18 to 27        39 to 4        23 min in all
+   32               1 (M3 metal spacing), and 1 through iteration 52
+   43, 46           1             15 min each (stubborn tiles)
+   53               1             over 25 min at 90 % when this was written
+
+Iterations 0 to 27 took 3 hours 15 minutes; the frozen design's whole detailed route (r89) took
+2 hours for 28. From iteration 32 the route held one M3 metal spacing violation, and each
+stubborn-tile iteration spent 15 minutes or more on it with 3 of the 14 threads busy. The
+route had run 4 hours 45 minutes, in iteration 53, when this record was written, and had not
+written its routed database, so the ECO's final views, GDS, sign-off (``signoff run
+signoff/vlu_eco.toml``), ``make check-banned``, ``make check-macros`` and ``make check-vt``
+on the ECO have not run, and ``make signoff`` has not been seen to finish. Where the violation
+lies has not been read: the router writes its DRC report only at the end.

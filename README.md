@@ -56,13 +56,16 @@ over the existing one did not converge (r59, r63). Closing the loop needs its RT
 or a placement that keeps each replay bank's logic together (runs/closure_pass.rst).
 
 The kit-update ECO (`make eco`) starts from the frozen design's final database and places
-filler of all three flavours after its repair. On r89's database (run r91) the swap replaced
-the 4,307 banned instances, the repair took setup at the updated rules from -111.3 ps to
--2.0 ps on its own estimate with 310 cells added and 378 resized, and it placed its filler
-and wrote its placed database. Its detailed route of 17,538 nets left 69,222 violations after
-its first iteration (25 minutes), about as much work as a whole detailed route, and was cut
-off in its second; the ECO's final views and sign-off (`signoff run signoff/vlu_eco.toml`)
-have not run, so `make signoff` has not been seen to finish (runs/eco_trial.rst).
+filler of all three flavours after its repair. On r89's database (runs r91 and r92, which
+agree up to the detailed route's first iteration) the swap replaced the 4,307 banned
+instances, the repair took setup at the updated rules from -111.3 ps to -2.0 ps on its own
+estimate with 310 cells added and 378 resized, and it placed its filler and wrote its placed
+database. Its detailed route of 17,538 nets (r92) took 3 hours 15 minutes for its first 28
+iterations, against 2 hours for the frozen design's whole route, and held one M3 metal spacing
+violation from iteration 32 on; after 4 hours 45 minutes, in iteration 53 of its 64, it had
+not written its routed database. The ECO's final views and sign-off (`signoff run
+signoff/vlu_eco.toml`) have not run, so `make signoff` has not been seen to finish
+(runs/eco_trial.rst).
 
 The build before that, r74 (commit 231c05a, sign-off runs r76 and r78 at
 469453d and 8879e43), read setup -87.9 ps on 336 endpoints, 70 slew pins at SS, clock slew at
@@ -217,9 +220,13 @@ Open:
   above); its routed result is not known.
 - Sign-off adds the specification's 1.5 mW to each macro's own Liberty power, which makes 72 of
   the block's 102 mW.
-- The kit-update ECO (`vlu_eco`) has not been routed, its sign-off has not run, and `make
-  signoff` has not been seen to finish; on r89's database (r91) it ran to its placed
-  database, and release 1.0 is not made. Earlier its
+- The kit-update ECO (`vlu_eco`) has not been routed to its end, its sign-off has not run, and
+  `make signoff` has not been seen to finish, so release 1.0 is not made. On r89's database
+  (r92) its detailed route ran 4 hours 45 minutes to iteration 53 of 64 with one M3 metal
+  spacing violation left since iteration 32; where that violation lies has not been read. The
+  ECO's route alone is longer than the frozen design's whole detailed route, so `make signoff`
+  from an empty build folder would take over 11 hours on this machine by the stage times of
+  r89, r90 and r92. Earlier its
   stages ran on r53's final database to the repaired placement (r56, runs/eco_trial.rst): at
   the new capacitance the design read -188.7 ps, and the repair on the routed parasitics
   brought it to -8.6 ps on its own estimate with 262 cells added and 420 resized, leaving
