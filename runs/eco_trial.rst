@@ -359,13 +359,13 @@ threads, with its limit of 64 iterations (flow/settings/route.tcl), by iteration
    18 to 27        39 to 4        23 min in all
    32               1 (M3 metal spacing), and 1 through iteration 52
    43, 46           1             15 min each (stubborn tiles)
-   53               1             over 25 min at 90 % when this was written
+   53               1             over 50 min at 90 % when this was written
 
 Iterations 0 to 27 took 3 hours 15 minutes; the frozen design's whole detailed route (r89) took
 2 hours for 28. From iteration 32 the route held one M3 metal spacing violation, and each
 stubborn-tile iteration spent 15 minutes or more on it with 3 of the 14 threads busy. The
-route had run 4 hours 45 minutes, in iteration 53, when this record was written, and had not
-written its routed database, so the ECO's final views, GDS, sign-off (``signoff run
+route had run 5 hours 10 minutes, the last 50 minutes in iteration 53 at 90 %, when this
+record was written, and had not written its routed database, so the ECO's final views, GDS, sign-off (``signoff run
 signoff/vlu_eco.toml``), ``make check-banned``, ``make check-macros`` and ``make check-vt``
 on the ECO have not run, and ``make signoff`` has not been seen to finish. Where the violation
 lies has not been read: the router writes its DRC report only at the end.

@@ -99,4 +99,4 @@ r89,137f364,threshold repair of r89 (7 swaps for slew and 158 for hold); flow ex
 r89,137f364,hold ECO of r89's threshold repair: 41 delay buffers on 36 endpoints; changed nets and the 1 net in violation routed to no violation; final views; flow extraction,4,-0.0746,-6.302,0.0070,,0,,,eco_trial.rst
 r91,555054b,make kit-update eco on r89's final database: 4307 banned instances swapped; repair to -2.0 ps on its estimate (from -111.3 ps at the updated rules); filler of three flavours placed; detailed route of 17538 nets started,4,-0.0020,-0.002,0.0120,,,,,eco_trial.rst
 r90,555054b,signoff run --record on r89's final database (flow of 137f364 from an empty build folder): SIGNOFF OPEN (26 passed; open: slack electrical); own checks pass,4,-0.0746,-6.302,0.0076,,0,,,eco_trial.rst
-r92,89af45e,make kit-update eco on r89's final database again: repeated r91 to the placed database and the first route iteration (69222 violations); detailed route of 17538 nets at 1 M3 spacing violation from iteration 32 and still running in iteration 53 after 4 h 45 min; no routed database,4,-0.0020,-0.002,0.0120,,1,,,eco_trial.rst
+r92,89af45e,make kit-update eco on r89's final database again: repeated r91 to the placed database and the first route iteration (69222 violations); detailed route of 17538 nets at 1 M3 spacing violation from iteration 32 and still in iteration 53 after 5 h 10 min; no routed database,4,-0.0020,-0.002,0.0120,,1,,,eco_trial.rst

@@ -62,8 +62,8 @@ instances, the repair took setup at the updated rules from -111.3 ps to -2.0 ps 
 estimate with 310 cells added and 378 resized, and it placed its filler and wrote its placed
 database. Its detailed route of 17,538 nets (r92) took 3 hours 15 minutes for its first 28
 iterations, against 2 hours for the frozen design's whole route, and held one M3 metal spacing
-violation from iteration 32 on; after 4 hours 45 minutes, in iteration 53 of its 64, it had
-not written its routed database. The ECO's final views and sign-off (`signoff run
+violation from iteration 32 on; after 5 hours 10 minutes, the last 50 of them in iteration 53
+of its 64, it had not written its routed database. The ECO's final views and sign-off (`signoff run
 signoff/vlu_eco.toml`) have not run, so `make signoff` has not been seen to finish
 (runs/eco_trial.rst).
 
@@ -222,7 +222,7 @@ Open:
   the block's 102 mW.
 - The kit-update ECO (`vlu_eco`) has not been routed to its end, its sign-off has not run, and
   `make signoff` has not been seen to finish, so release 1.0 is not made. On r89's database
-  (r92) its detailed route ran 4 hours 45 minutes to iteration 53 of 64 with one M3 metal
+  (r92) its detailed route ran 5 hours 10 minutes to iteration 53 of 64 with one M3 metal
   spacing violation left since iteration 32; where that violation lies has not been read. The
   ECO's route alone is longer than the frozen design's whole detailed route, so `make signoff`
   from an empty build folder would take over 11 hours on this machine by the stage times of
